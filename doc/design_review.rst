@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it. Each finding below has its failing case,
+its severity, the fix that went into the plan or the reason for none, and the
+bench run or flow run that covers it. Bench runs are named by their ``+test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A four-register load at 0x1010 issues lines 0x1000 and 0x1040 in cycle c
+       and 0x1080 in c+1, and single-register loads follow from c+2. The next
+       load reaches the write stage while the first still holds it, and a
+       return can't be held.
+     - serious
+     - The next op's last request leaves no earlier than ceil(k/2) cycles after
+       the last request of an op that makes k registers.
+     - ``align`` (every alignment, mixed sizes), ``workload`` (both throughput
+       figures)
+   * - DR-2
+     - The head op misses while 31 two-line loads stream behind it. Every later
+       line then costs a bank write and a read, loads run at one every two
+       cycles, and the head's own read can lose every cycle.
+     - serious
+     - No request is sent while a line of a younger op sits in a bank, so
+       returns stop within one round trip and the banks drain.
+     - ``miss`` (results checked, recovery cycles printed)
+   * - DR-3
+     - Under four-register streaming, one cycle of low ``vrf_wr0_ready`` leaves
+       the single-port result FIFO needing a read and a write in every later
+       cycle.
+     - serious
+     - No request is sent while the result buffer holds a register.
+     - ``random`` (random VRF ready under four-register streams)
+   * - DR-4
+     - A two-line first-fault load whose upper line faults first, then the lower
+       line on the first active element; and first-fault state changed by
+       speculative ops with no flush.
+     - serious
+     - The first-fault state belongs to the op being issued and starts all ones.
+       The outcome is settled at in-order completion from the lowest faulting
+       line and reported on ``rob_ffr``. The core keeps the architectural FFR.
+     - ``first_fault`` (both return orders)
+   * - DR-5
+     - A first-fault load at line offset 48 whose upper line faults, with
+       predicate 0xFFFF0000 (fault on the first active element) and 0xFFFFFFFF
+       (fault beyond it). The fault path had no predicate.
+     - serious
+     - The vector byte of the first active element is computed at intake and
+       kept in the op slot's flops.
+     - ``first_fault`` (both predicates)
+   * - DR-6
+     - A request is outstanding when ``rst_n`` pulses. The first op after reset
+       reuses its tag, and the old response is taken as its line.
+     - serious
+     - The L1D is reset with ``rst_n``, and the block drops returns while in
+       reset. The specification states the rule.
+     - ``reset`` (core reset in mid-traffic, op offered in the first cycle after)
+   * - DR-7
+     - Chicken bits carried bit by bit into ``clk`` can resolve a cycle apart, and
+       an APB reset resets the core's copy while the core runs.
+     - serious
+     - One word through a toggle request and a two-flop synchroniser loads a
+       copy in ``clk``, reset by ``rst_n``. No request starts during ``presetn``.
+     - ``reset`` (APB reset alone in mid-traffic), ``apb`` (write in mid-traffic)
+   * - DR-8
+     - ``l1d_req0_ready`` seen a cycle late either sends a micro-op twice or
+       drops it.
+     - serious
+     - Each ready input only holds its own port's output register through that
+       register's clock gate, with a two-entry skid register behind it.
+     - ``random`` (random ready on all four ports, no loss or repeat)
+   * - DR-9
+     - The latency bound did not say which beat it counts from. Counted from the
+       first beat, a three-line op already takes 7 cycles.
+     - minor
+     - The bound counts from the op's last response.
+     - ``workload`` (``return_to_write_cycles``), latency assertion on every run
+   * - DR-10
+     - An FFR read could see the state a cycle before a clear landed.
+     - minor
+     - None needed, since DR-4 removed FFR read and write ops.
+     - none
+   * - DR-11
+     - A request held by a low ready has its mask cut by a later fault after
+       the micro-op table was written.
+     - minor
+     - The table row is written at the request transfer.
+     - ``first_fault`` (stalled request port, later fault)
+   * - DR-12
+     - An APB counter read during a core reset waits for an acknowledge that
+       never comes.
+     - minor
+     - The core reset state is synchronised into ``pclk``, and such reads end
+       with ``pslverr``.
+     - ``reset`` (counter read during core reset)
+   * - DR-13
+     - A stage clock gate enabled by valid alone overwrites a stalled stage.
+     - minor
+     - A stage is enabled by a valid input while the next stage is not stalled.
+     - ``random``, ``miss``
+   * - DR-14
+     - The plan counted too few macro inputs that need hold delay. There are
+       2,080, each short by about 30 ps at the fast corner.
+     - minor
+     - Count corrected. The first clock tree decides between an earlier macro
+       clock tap and delay cells.
+     - clock tree run (hold buffer count in runs/)
+   * - DR-15
+     - A block share of the IR-drop limit below 3% was asked for.
+     - minor
+     - None. The block is one level, and 3% per rail is its own figure from its
+       supply pins. The chip's drop above them is outside the block.
+     - sign-off ``ir`` check
