@@ -43,6 +43,7 @@
       "+test=store",
       "+test=first_fault",
       "+test=random",
+      "+test=random +seed=2",
       "+test=miss",
       "+test=reset",
       "+test=apb"

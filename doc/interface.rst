@@ -246,7 +246,8 @@ set when byte b of the line is an active byte of the image.
 - Line L goes to request port ``P = L[0]`` (address bit 6), so all requests to
   one line use one port.
 - ``l1d_reqP_tag`` is ``{2'b00, slot[4:0], j}``. The slot is the op's slot number,
-  0 to 31, and j is 1 only for the upper of two lines of one op on one port.
+  0 to 31, and j is 1 only for the upper of two lines of one op's image on one
+  port, whether or not the lower one is requested.
   The L1D needs no meaning of the tag; it returns it.
 - ``l1d_reqP_store`` is set for a store. A store's requests carry address and
   mask only.
@@ -357,6 +358,8 @@ latency, and with REGS_PER_PASS registers made per crossbar pass (read from
 - Single-register loads of one or two lines are accepted and completed one per
   cycle, in steady state.
 - Four-register loads run one per ``8 / REGS_PER_PASS`` cycles.
+- A first-fault load waits until both request ports are empty before its
+  requests are offered, so first-fault loads don't overlap each other.
 - An op that is uncontended ends its VRF writes at most 7 cycles after the cycle
   of its last response. Uncontended means that all its lines arrive while it is
   the oldest op not yet aligned, no line of an older op waits in the block, and

@@ -64,7 +64,9 @@ module vlsu_apb #(
 
   // ADDRESS DECODE
 
-  assign setup = psel && !penable;
+  // An access whose setup phase fell in reset is taken from its access phase, so an access in the first
+  // cycles after presetn rises waits instead of hanging.
+  assign setup = psel && (!penable || (!pready && !reading));
 
   assign hit_chicken = paddr == CHICKEN_ADDRESS;
 
