@@ -46,7 +46,8 @@
       "+test=random +seed=2",
       "+test=miss",
       "+test=reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -455,7 +455,10 @@ Core reset (``rst_n``)
 APB reset (``presetn``)
    ``CHICKEN`` returns to zero and an access in progress is dropped. The core
    runs on with its copy, which takes no new word during the reset except a
-   write already in transfer. When the reset ends the zero is sent to it.
+   write already in transfer. When the reset ends the zero is sent to it. An
+   access that starts before the synchronised reset has released is held with
+   ``pready`` low until it has, and then served, so an access in the first cycle
+   after ``presetn`` rises takes up to three wait states.
 
 The testbench applies each reset alone in mid-traffic and makes an access in
 the first cycle after it ends.

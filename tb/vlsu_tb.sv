@@ -238,6 +238,7 @@ module vlsu_tb;
   bit       o_done [RING];
   int       o_done_cyc [RING];
   bit       o_uncontended [RING];
+  int       o_slot [RING];          // from its tags
   logic [2:0][15:0] o_force_latency [RING];
   logic [2:0][1:0] o_force_fault [RING];
 
@@ -275,6 +276,7 @@ module vlsu_tb;
   int uncontended_count = 0;
   int max_in_flight = 0;
   int progress_cyc = 0;
+  int last_request_cyc = 0;
   int vrf_low_cyc = -1;
   int serial_overlaps = 0;
 
@@ -526,6 +528,7 @@ module vlsu_tb;
     o_first_resp[i] = -1;
     o_last_resp[i] = -1;
     o_first_req[i] = -1;
+    o_slot[i] = -1;
     o_nclear[i] = 0;
     o_settled[i] = 0;
     o_written[i] = 0;
@@ -624,6 +627,7 @@ module vlsu_tb;
         fail($sformatf("op %0d uses slot %0d of op %0d, which has not completed", id, slot, slot_owner[slot]));
       slot_owner[slot] = id;
       o_first_req[i] = cyc;
+      o_slot[i] = slot;
       if (o_serial[i] && !o_open[i] && id > epoch_id && !(o_done[ring(id - 1)] && o_done_cyc[ring(id - 1)] < cyc))
         fail($sformatf("SERIAL: op %0d sent a request before op %0d completed", id, id - 1));
       if (id > epoch_id && !(o_done[ring(id - 1)] && o_done_cyc[ring(id - 1)] < cyc))
@@ -655,6 +659,7 @@ module vlsu_tb;
     o_xfer_cyc[i][x] = cyc;
     o_nxfer[i]++;
     count_uops++;
+    last_request_cyc = cyc;
     l1d_schedule(port, int'(tag), id, k);
   endfunction
 
@@ -1863,6 +1868,166 @@ module vlsu_tb;
     check_counters();
   endtask
 
+  // Slot of the next accepted op, when the block takes its slots in turn from 0 after a core reset
+  function automatic int turn_slot();
+    return (next_id - epoch_id) & 31;
+  endfunction
+
+  // Illegal ops take a slot each and send nothing, so that the next op takes slot s
+  task automatic fill_to_slot(int s);
+    int count;
+    count = (s - turn_slot()) & 31;
+    for (int n = 0; n < count; n++)
+      directed_q.push_back(make_op(3, 48'h0000_0BAD_0000, 32'hFFFF_FFFF, 0, 0, 0));
+    drain();
+  endtask
+
+  // A VRF port that takes nothing: registers wait in the result buffer and
+  // requests stop while accepted ops still have requests to send
+  task automatic result_buffer_cases();
+    for (int port = 0; port < 2; port++) begin
+      drain();
+      fixed_latency = 4;
+      out_of_order = 0;
+      fault_pct = 0;
+      vrf_ready_pct[port] = 0;
+      gen_mode = port == 0 ? GEN_LOAD1 : GEN_LOAD4;
+      gap_pct = 0;
+      gen_left = 100000;
+      clocks(600);
+      if (cyc - last_request_cyc < 300)
+        fail($sformatf("VRF port %0d took nothing for 600 cycles and requests did not stop (last in cycle %0d)", port, last_request_cyc));
+      if (req_q[0].size() + req_q[1].size() == 0)
+        fail($sformatf("VRF port %0d took nothing and requests stopped only when every accepted op had sent them (%0d ops in flight)", port, rob_q.size()));
+      $display("result buffer: VRF port %0d stalled, requests stopped with %0d ops in flight and %0d requests not sent",
+               port, rob_q.size(), req_q[0].size() + req_q[1].size());
+      gen_left = 0;
+      vrf_ready_pct[port] = 100;
+      drain();
+    end
+  endtask
+
+  // A failed load leaves the head while one of its lines waits in the line
+  // buffer and that bank takes returns, in every slot and with either line
+  // faulting; loads behind it must still be sent
+  task automatic drop_cases();
+    directed_t d;
+    int head;
+    int failed;
+    int port;
+    int reached;
+    bit after [2];
+    logic [47:0] base;
+    fixed_latency = 4;
+    out_of_order = 0;
+    fault_pct = 0;
+    reached = 0;
+    for (int s = 0; s < 32; s++)
+      for (int good = 0; good < 2; good++) begin
+        fill_to_slot((s - 1) & 31);
+        base = 48'h0000_5100_0000 + 48'((s * 2 + good) * 1024);
+        port = good;
+        head = next_id;
+        failed = next_id + 1;
+
+        // The head load misses on the other port
+        d = make_op(KIND_LOAD, base + 48'h208 + 48'((1 - port) * 64), 32'hFFFF_FFFF, 0, 0, 0);
+        d.latency = {16'd0, 16'd0, 16'd60};
+        d.fault = {2'd2, 2'd2, 2'd2};
+        directed_q.push_back(d);
+
+        // A plain two-line load: the good line returns into the line buffer, then the other faults
+        d = make_op(KIND_LOAD, base + 48'h030, 32'hFFFF_FFFF, 0, 0, 0);
+        d.latency = '0;
+        d.fault = '0;
+        d.latency[good] = 16'd20;
+        d.latency[1 - good] = 16'd26;
+        d.fault[good] = 2'd2;
+        d.fault[1 - good] = 2'd3;
+        directed_q.push_back(d);
+
+        // Loads whose lines return on the good line's port around the end of the miss
+        for (int n = 0; n < 8; n++) begin
+          d = make_op(KIND_LOAD, base + 48'h100 + 48'((n % 2) * 128 + port * 64 + random_range(0, 31)), 32'hFFFF_FFFF, 0, 0, 0);
+          d.latency = {16'd0, 16'd0, 16'd56};
+          d.fault = {2'd2, 2'd2, 2'd2};
+          directed_q.push_back(d);
+        end
+
+        // Loads that are sent after the failed load has left
+        for (int n = 0; n < 2; n++)
+          directed_q.push_back(make_op(KIND_LOAD, base + 48'h300 + 48'(random_range(0, 255)), 32'hFFFF_FFFF, random_range(0, 3), random_range(0, 3), 0));
+        drain();
+
+        if (o_status[ring(failed)] != STATUS_FAULT)
+          fail($sformatf("bench: drop case op %0d did not fault", failed));
+        after[0] = 0;
+        after[1] = 0;
+        for (int y = failed + 1; y < failed + 9; y++)
+          for (int n = 0; n < 2; n++)
+            if (o_resp_cyc[ring(y)][0] == o_resp_cyc[ring(head)][0] + n + 1)
+              after[n] = 1;
+        if (o_slot[ring(failed)] == s && o_resp_cyc[ring(failed)][good] < o_resp_cyc[ring(failed)][1 - good]
+            && o_resp_cyc[ring(failed)][1 - good] < o_resp_cyc[ring(head)][0] && after[0] && after[1])
+          reached++;
+      end
+    $display("drop cases: %0d of 64 reached", reached);
+    if (reached < 32)
+      fail($sformatf("bench: only %0d of 64 drop cases reached their slot and timing", reached));
+  endtask
+
+  // The load search across the slot wrap: two loads leave the head in
+  // consecutive cycles, with 22 ops that write no register behind them, then
+  // two loads on one port, the second of which returns as the first leaves
+  task automatic wrap_cases();
+    directed_t d;
+    int first;
+    int last;
+    int reached;
+    int b_slots [3] = '{9, 20, 30};
+    logic [47:0] base;
+    fixed_latency = 4;
+    out_of_order = 0;
+    fault_pct = 0;
+    reached = 0;
+    for (int k = 0; k < 3; k++)
+      for (int late = 13; late <= 21; late++) begin
+        fill_to_slot((b_slots[k] - 1) & 31);
+        base = 48'h0000_5300_0000 + 48'((k * 16 + late) * 1024);
+        first = next_id;
+        last = next_id + 25;
+        d = make_op(KIND_LOAD, base + 48'h008, 32'hFFFF_FFFF, 0, 0, 0);
+        d.latency = {16'd0, 16'd0, 16'd40};
+        directed_q.push_back(d);
+        d = make_op(KIND_LOAD, base + 48'h048, 32'hFFFF_FFFF, 0, 0, 0);
+        d.latency = {16'd0, 16'd0, 16'd40};
+        directed_q.push_back(d);
+        for (int n = 0; n < 22; n++)
+          directed_q.push_back(n % 2 == 0 ? make_op(KIND_STORE, base + 48'h100, 32'h0, 0, 3, 0)
+                                          : make_op(3, base + 48'h100, 32'hFFFF_FFFF, 0, 0, 0));
+        d = make_op(KIND_LOAD, base + 48'h208, 32'hFFFF_FFFF, 0, 0, 0);
+        d.latency = {16'd0, 16'd0, 16'd70};
+        directed_q.push_back(d);
+        d = make_op(KIND_LOAD, base + 48'h288, 32'hFFFF_FFFF, 0, 0, 0);
+        d.latency = {16'd0, 16'd0, 16'(late)};
+        directed_q.push_back(d);
+        drain();
+        if (o_slot[ring(first + 1)] == b_slots[k] && o_resp_cyc[ring(last)][0] == o_resp_cyc[ring(first)][0] + 2)
+          reached++;
+      end
+    $display("wrap cases: %0d of 3 slots reached with the last load returning two cycles after the first", reached);
+    if (reached < 3)
+      fail($sformatf("bench: only %0d of 3 wrap cases reached their slot and timing", reached));
+  endtask
+
+  task automatic test_slots();
+    result_buffer_cases();
+    drop_cases();
+    wrap_cases();
+    run_ops(GEN_MIX, 200, 0);
+    drain();
+  endtask
+
   logic [11:0] unmapped [8] = '{12'h00C, 12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC, 12'h002, 12'h011};
 
   // MAIN
@@ -1902,6 +2067,7 @@ module vlsu_tb;
       "miss": test_miss();
       "reset": test_reset();
       "apb": test_apb();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
