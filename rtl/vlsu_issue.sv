@@ -138,8 +138,10 @@ module vlsu_issue #(
     register_count <= op_count;
     near_port <= crack_near_port;
     line1_holds_first <= crack_line1_holds_first;
-    line_address <= crack_line_address;
-    line_mask <= crack_line_mask;
+    for (int line = 0; line < 3; line++) begin
+      line_address[line] <= crack_line_address[line];
+      line_mask[line] <= crack_line_mask[line];
+    end
     line0_kill <= crack_line0_kill;
   end
 

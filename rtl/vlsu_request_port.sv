@@ -50,7 +50,8 @@ module vlsu_request_port (
   assign request_valid = out_valid && !rst;
   assign request_line = out_request[41:0];
   assign request_mask = out_request[113] ? out_request[105:42] & ffr_keep : out_request[105:42];
-  assign request_store = out_request[112];
+  // The output register has no reset, so the store bit is qualified to keep it known while idle.
+  assign request_store = out_request[112] && request_valid;
   assign request_tag = {2'b00, out_request[111:106]};
 
   // MICRO-OP TABLE

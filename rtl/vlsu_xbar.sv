@@ -110,8 +110,10 @@ module vlsu_xbar #(
   );
 
   always_ff @(posedge data_clk) begin
-    data <= result;
-    destination <= result_destination;
+    for (int slot = 0; slot < REGS_PER_PASS; slot++) begin
+      data[slot] <= result[slot];
+      destination[slot] <= result_destination[slot];
+    end
     port_of <= result_port;
   end
 
