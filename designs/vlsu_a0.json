@@ -61,8 +61,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vlsu.func.sdc",
-      "constraints/vlsu.shift.sdc"
+      "constraints/vlsu.func.sdc"
     ]
   },
   "goal": {

@@ -20,6 +20,27 @@ sdc = ["constraints/vlsu.func.sdc"]
 name = "shift"
 sdc = ["constraints/vlsu.shift.sdc"]
 
+# PORT DRIVERS, LOADS AND SHIFT BUDGETS
+# The clocks come from a strong buffer of the core's clock spine; every other
+# input from a core-side flop through a BUFx4, and every output drives about
+# 4 fF of pin and wire in the neighbouring unit. Shift budgets are the
+# tester's, 40% of the 10 ns cycle each way.
+
+[[timing.port]]
+name = ["clk", "pclk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 
 [[macro]]
