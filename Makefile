@@ -1,0 +1,86 @@
+REV ?= a0
+BUILD_DIR ?= build/vlsu_$(REV)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+REGS_PER_PASS ?=
+OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+TIME = /usr/bin/time -f "%e s, %M kB" -o
+
+export REV BUILD_DIR RTL_FILES REGS_PER_PASS
+
+.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop check-cells test-check-cells
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+pdn: $(BUILD_DIR)/4_pdn.odb
+place: $(BUILD_DIR)/5_place.odb
+
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl
+	mkdir -p $(BUILD_DIR)
+	$(TIME) $(BUILD_DIR)/1_synth.time yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl constraints/vlsu.func.sdc
+	$(TIME) $(BUILD_DIR)/2_floorplan.time $(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl
+	$(TIME) $(BUILD_DIR)/3_scan.time $(OPENROAD) -log $(BUILD_DIR)/3_scan.log flow/scan.tcl
+
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb flow/pdn.tcl
+	$(TIME) $(BUILD_DIR)/4_pdn.time $(OPENROAD) -log $(BUILD_DIR)/4_pdn.log flow/pdn.tcl
+
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_pdn.odb flow/place.tcl constraints/vlsu.func.sdc
+	$(TIME) $(BUILD_DIR)/5_1_global.time env PLACE_STEP=global $(OPENROAD) -log $(BUILD_DIR)/5_1_global.log flow/place.tcl
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_1_global.odb
+	$(TIME) $(BUILD_DIR)/5_place.time env PLACE_STEP=detail $(OPENROAD) -log $(BUILD_DIR)/5_place.log flow/place.tcl
+
+# CI: global placement with its checks, then the floorplan and scan check on
+# that database
+flow-ci: $(BUILD_DIR)/5_1_global.odb
+	env CHECK_DB=$(BUILD_DIR)/5_1_global.odb $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check_floorplan.tcl
+
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	env CHECK_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check_floorplan.tcl
+
+# The check must fail on a turned macro and a misplaced pin.
+test-check-floorplan: $(BUILD_DIR)/5_1_global.odb
+	! env CHECK_DB=$(BUILD_DIR)/5_1_global.odb CHECK_CASE=tests/cases/macro_turned.tcl $(OPENROAD) -log $(BUILD_DIR)/check_floorplan_case.log flow/check_floorplan.tcl
+
+# Picture of the placed layout
+LEFS = $(shell ls $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*.lef | grep -v SRAM | paste -sd,)
+
+image: $(BUILD_DIR)/5_place.png
+
+$(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/layout_image.py
+	env DB=$(BUILD_DIR)/5_place.odb DEF=$(BUILD_DIR)/5_place.def $(OPENROAD) flow/def.tcl > /dev/null
+	klayout -zz -rd layout=$(BUILD_DIR)/5_place.def -rd png=$@ -rd lefs=$(LEFS) -r flow/layout_image.py
+
+# OWN CHECKS
+
+xprop:
+	XPROP_WORK=$(BUILD_DIR)/xprop tests/xprop/run.sh
+
+test-xprop:
+	tests/cases/xprop_intake_no_reset.sh
+
+check-cells: $(BUILD_DIR)/5_place.odb
+	env CHECK_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) -log $(BUILD_DIR)/check_cells.log flow/check_cells.tcl
+
+test-check-cells: $(BUILD_DIR)/5_1_global.odb
+	tests/cases/check_cells_tight.sh $(BUILD_DIR)/5_1_global.odb
+
+# SIGN-OFF
+
+function:
+	signoff run signoff/vlsu.toml -D rev=$(REV) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function-$(REV)
+
+early: $(BUILD_DIR)/5_1_global.odb
+	signoff run signoff/vlsu.toml -D rev=$(REV) --early $(BUILD_DIR)/5_1_global.odb -j 8 --out build/signoff/early-$(REV)
+
+# The test command: function checks beside the flow through global
+# placement, then the checks on the placed database.
+ci:
+	tests/ci.sh
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,108 @@
+source flow/setup.tcl
+
+# Two steps, each saved: global placement with the constraint checks, then
+# repair and detailed placement.
+set step $::env(PLACE_STEP)
+load_stage [expr {$step eq "global" ? "4_pdn" : "5_1_global"}]
+read_constraints func
+set_wire_estimates
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+if {$step eq "global"} {
+
+  # GLOBAL PLACEMENT
+  # Port buffers go in first, so that the placer takes those behind the north
+  # pins out from over the line buffer.
+  buffer_ports -inputs -outputs
+  global_placement -timing_driven -routability_driven -density 0.60
+  estimate_parasitics -placement
+
+  # Port buffers and the placer's own buffers need their supplies.
+  global_connect
+  save_stage 5_1_global
+
+  # Every input has a delay, every register a clock, and no loop is cut by
+  # the timer. Any report fails the run.
+  tee -variable setup_log {check_setup -verbose -no_clock -no_input_delay -loops -generated_clocks}
+  if {[regexp {\S} $setup_log]} {
+    error "constraints: check_setup found problems"
+  }
+
+  # Every endpoint is constrained, except scan inputs that the chains will
+  # drive once they are stitched. Those are counted. The database escapes
+  # brackets in instance names, and the timer's report does not.
+  tee -quiet -variable endpoint_log {check_setup -verbose -unconstrained_endpoints}
+  set unstitched 0
+  set unconstrained 0
+  foreach line [split $endpoint_log "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
+    set slash [string last / $endpoint]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $endpoint 0 [expr {$slash - 1}]]]]
+    set pin [string range $endpoint [expr {$slash + 1}] end]
+    if {$slash > 0 && $pin eq "SI" && $inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      incr unstitched
+    } else {
+      incr unconstrained
+      puts "unconstrained endpoint: $endpoint"
+    }
+  }
+  puts "constraints: $unconstrained unconstrained endpoints, $unstitched scan inputs not stitched yet"
+  if {$unconstrained} {
+    error "constraints: $unconstrained unconstrained endpoints"
+  }
+
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  exit
+}
+
+# REPAIR
+# scan_en is constant in the functional mode, and repair_design leaves a
+# constant net alone. It is freed here so that its 10,000 scan enables get a
+# buffer tree, and held again for timing repair.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+save_stage 5_place
+
+# REPORTS
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded > $build/5_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_place_drv.rpt
+report_cell_usage -file $build/5_place_cells.rpt
+
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "placed cells %d, cell area %.0f um2, utilization %.1f%% of the core less macros, SLVT %d (%.1f%%)" \
+  $cells $cell_area [expr {100 * $cell_area / ($core_area - $macro_area)}] $slvt [expr {100.0 * $slvt / $cells}]]
