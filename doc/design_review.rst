@@ -40,7 +40,8 @@ argument.
        cycle.
      - serious
      - No request is sent while the result buffer holds a register.
-     - ``random`` (random VRF ready under four-register streams)
+     - ``random`` (random VRF ready under four-register streams), ``slots``
+       (each VRF port stalled for 600 cycles under streaming loads)
    * - DR-4
      - A two-line first-fault load whose upper line faults first, then the lower
        line on the first active element; and first-fault state changed by

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and the specification's uncertainties. Before
+the clock tree the clocks are ideal and the wires are estimated from placement.
+The commit is the one whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 10 12 8 8 8 16
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - a0-01 synthesis, REGS_PER_PASS 4
+     - 1a82fa1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,192 cells, 8,134 um2
+   * - a0-01 synthesis, REGS_PER_PASS 2
+     - 710ed67, see record
+     - placement
+     - 13.4
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 67,758 cells; 67,859 placed
+   * - a0-02 placement
+     - 1a82fa1
+     - detailed placement
+     - -1.4
+     - -2.1
+     - not run
+     - not run
+     - not run
+     - 67,794 placed, 9,014 um2, 49.5%
+
+Records: `a0-01 synthesis <a0-01-synthesis.rst>`_ and
+`a0-02 placement <a0-02-placement.rst>`_.
