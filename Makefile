@@ -7,7 +7,7 @@ TIME = /usr/bin/time -f "%e s, %M kB" -o
 
 export REV BUILD_DIR RTL_FILES REGS_PER_PASS
 
-.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop check-cells test-check-cells
+.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop check-cells test-check-cells scan-sim test-scan-sim
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -33,6 +33,8 @@ $(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_pdn.odb flow/place.tcl constraints/v
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_1_global.odb
 	$(TIME) $(BUILD_DIR)/5_place.time env PLACE_STEP=detail $(OPENROAD) -log $(BUILD_DIR)/5_place.log flow/place.tcl
+
+include flow/backend.mk
 
 # CI: global placement with its checks, then the floorplan and scan check on
 # that database
@@ -68,6 +70,14 @@ check-cells: $(BUILD_DIR)/5_place.odb
 
 test-check-cells: $(BUILD_DIR)/5_1_global.odb
 	tests/cases/check_cells_tight.sh $(BUILD_DIR)/5_1_global.odb
+
+scan-sim: $(BUILD_DIR)/6_1_stitch.odb
+	env DB=$(BUILD_DIR)/6_1_stitch.odb NETLIST=$(BUILD_DIR)/6_1_stitch.v $(OPENROAD) flow/netlist.tcl > /dev/null
+	SCAN_WORK=$(BUILD_DIR)/scan tests/scan/run.sh $(BUILD_DIR)/6_1_stitch.v $(BUILD_DIR)/6_1_stitch_chains.txt
+
+test-scan-sim: $(BUILD_DIR)/6_1_stitch.odb
+	env DB=$(BUILD_DIR)/6_1_stitch.odb NETLIST=$(BUILD_DIR)/6_1_stitch.v $(OPENROAD) flow/netlist.tcl > /dev/null
+	tests/cases/scan_cut_chain.sh $(BUILD_DIR)/6_1_stitch.v $(BUILD_DIR)/6_1_stitch_chains.txt
 
 # SIGN-OFF
 

@@ -57,7 +57,7 @@ proc put_macro {inst x y orient} {
 }
 
 set halo 2.0
-set bank_channel 14.0
+set bank_channel 20.0
 set table_channel 10.0
 set macro_gap 6.0
 

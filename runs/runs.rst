@@ -47,5 +47,16 @@ The commit is the one whose files the run used.
      - not run
      - 67,794 placed, 9,014 um2, 49.5%
 
-Records: `a0-01 synthesis <a0-01-synthesis.rst>`_ and
-`a0-02 placement <a0-02-placement.rst>`_.
+   * - a0-03 clock tree and global route, 14 um bank channels
+     - see record
+     - global route
+     - -51.9
+     - -3,825
+     - -27.0 (FF)
+     - 404
+     - not run
+     - 74,642 cells
+
+Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
+`a0-02 placement <a0-02-placement.rst>`_ and
+`a0-03 clock tree and global route <a0-03-clock-route.rst>`_.

@@ -1,0 +1,69 @@
+.PHONY: scan-stitch cts route finish gds check-clock check-clock-cts test-check-clock
+
+scan-stitch: $(BUILD_DIR)/6_1_stitch.odb
+cts: $(BUILD_DIR)/6_2_cts.odb
+route: $(BUILD_DIR)/6_4_route.odb
+finish: $(BUILD_DIR)/6_final.gds
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_1_stitch.odb: $(BUILD_DIR)/5_place.odb flow/setup.tcl flow/scan_stitch.tcl constraints/vlsu.func.sdc
+	$(TIME) $(BUILD_DIR)/6_1_stitch.time $(OPENROAD) -log $(BUILD_DIR)/6_1_stitch.log flow/scan_stitch.tcl
+
+# Clock tree: the tree, the macro taps, repair in the functional mode at
+# both corners, then hold repair of the shift paths
+$(BUILD_DIR)/6_2_0_tree.odb: $(BUILD_DIR)/6_1_stitch.odb flow/corners.tcl flow/cts.tcl
+	$(TIME) $(BUILD_DIR)/6_2_0_tree.time env CTS_STEP=tree $(OPENROAD) -log $(BUILD_DIR)/6_2_0_tree.log flow/cts.tcl
+
+$(BUILD_DIR)/6_2_1_taps.odb: $(BUILD_DIR)/6_2_0_tree.odb flow/cts.tcl
+	$(TIME) $(BUILD_DIR)/6_2_1_taps.time env CTS_STEP=taps $(OPENROAD) -log $(BUILD_DIR)/6_2_1_taps.log flow/cts.tcl
+
+$(BUILD_DIR)/6_2_2_repair.odb: $(BUILD_DIR)/6_2_1_taps.odb flow/cts.tcl constraints/vlsu.func.sdc
+	$(TIME) $(BUILD_DIR)/6_2_2_repair.time env CTS_STEP=repair $(OPENROAD) -log $(BUILD_DIR)/6_2_2_repair.log flow/cts.tcl
+
+$(BUILD_DIR)/6_2_cts.odb: $(BUILD_DIR)/6_2_2_repair.odb flow/cts.tcl constraints/vlsu.shift.sdc
+	$(TIME) $(BUILD_DIR)/6_2_cts.time env CTS_STEP=shift $(OPENROAD) -log $(BUILD_DIR)/6_2_cts.log flow/cts.tcl
+
+# Routing: global route with its judgement, then antennas, detailed route
+# and fill
+$(BUILD_DIR)/6_3_global_route.odb: $(BUILD_DIR)/6_2_cts.odb flow/corners.tcl flow/route.tcl constraints/vlsu.func.sdc
+	$(TIME) $(BUILD_DIR)/6_3_global_route.time env ROUTE_STEP=global $(OPENROAD) -log $(BUILD_DIR)/6_3_global_route.log flow/route.tcl
+
+$(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl
+	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=detail $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
+
+# Final database, DEF, netlist, parasitics and GDS
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_route.odb flow/finish.tcl
+	$(TIME) $(BUILD_DIR)/6_final.time $(OPENROAD) -log $(BUILD_DIR)/6_final.log flow/finish.tcl
+
+# GDS through the flow's merge, with the cells' layouts as instances. The
+# kit ships no layout for the fakeram and fakeregfile macros, so they stay
+# empty cells, which the decks take as black boxes.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(filter-out %SRAM_1x_220121a.lef,$(GDS_LEFS)) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+	$(TIME) $(BUILD_DIR)/6_final_gds.time env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vlsu \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/6_final_gds.log 2>&1
+
+# Insertion delay and skew of clk over every sink, at the slow corner with
+# the extracted parasitics of the final database
+check-clock: $(BUILD_DIR)/6_final.odb
+	env CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) -log $(BUILD_DIR)/check_clock.log flow/check_clock.tcl
+
+# The check must fail when a line buffer macro takes clk straight from the
+# port. Both runs use the same wider limits, so that the unmodified tree
+# passes and only the edit makes the difference.
+test-check-clock: $(BUILD_DIR)/6_2_cts.odb
+	env CHECK_DB=$(BUILD_DIR)/6_2_cts.odb INSERTION_MAX_PS=500 SKEW_MAX_PS=100 $(OPENROAD) -log $(BUILD_DIR)/check_clock_reference.log flow/check_clock.tcl
+	! env CHECK_DB=$(BUILD_DIR)/6_2_cts.odb CHECK_CASE=tests/cases/macro_clock_early.tcl INSERTION_MAX_PS=500 SKEW_MAX_PS=100 $(OPENROAD) -log $(BUILD_DIR)/check_clock_case.log flow/check_clock.tcl
+
+# The same check after the clock tree, with placement parasitics
+check-clock-cts: $(BUILD_DIR)/6_2_cts.odb
+	env CHECK_DB=$(BUILD_DIR)/6_2_cts.odb $(OPENROAD) -log $(BUILD_DIR)/check_clock_cts.log flow/check_clock.tcl

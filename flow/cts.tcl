@@ -1,0 +1,568 @@
+source flow/corners.tcl
+
+# Three steps, each saved: the tree, timing repair in the functional mode,
+# and hold repair of the shift paths in the shift mode.
+set step $::env(CTS_STEP)
+set block ""
+
+if {$step eq "tree"} {
+  load_stage 6_1_stitch
+  read_constraints func
+  set_wire_estimates
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_net [[$block findBTerm clk] getNet]
+
+  # MACRO CLOCK PINS
+  # The tree builder would put the macros on a tree of their own, clocked
+  # well apart from the registers. Their clock pins leave the net now and
+  # join the register tree once it is built.
+  set macro_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    }
+  }
+  foreach iterm $macro_pins {
+    $iterm disconnect
+  }
+  puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+  # TRUNK
+  # clk enters at the south-west corner, under result buffer 0. The trunk
+  # runs east along the south edge past that macro, then to the centre of
+  # the register mass, with a buffer every 60 um or so.
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$net ne $clock_net && ($driver eq "" || ![string match ICG* [[$driver getMaster] getName]])} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  set centre_x [expr {round($sum_x / $sinks)}]
+  set centre_y [expr {round($sum_y / $sinks)}]
+  puts [format "cts: %d clk registers, centre of mass at (%.1f, %.1f) um" $sinks [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+
+  set resbuf0 ""
+  foreach inst [$block getInsts] {
+    if {[string match "*u_resbuf0.u_macro" [$inst getName]]} {
+      set resbuf0 $inst
+    }
+  }
+  set core [$block getCoreArea]
+  set start_x [expr {[[$resbuf0 getBBox] xMax] + round(3.0 * $dbu)}]
+  set start_y [expr {[$core yMin] + round(0.5 * $dbu)}]
+  set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+  set stages [expr {max(1, int(ceil(double($length) / $dbu / 60.0)))}]
+
+  # The trunk buffers are of a size that the tree builder does not use, so
+  # that it takes them as part of the netlist and builds on from their end.
+  set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+  set driver_net $clock_net
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    lappend loads $iterm
+  }
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set x [expr {$start_x + ($centre_x - $start_x) * $stage / $stages}]
+    set y [expr {$start_y + ($centre_y - $start_y) * $stage / $stages}]
+    set buffer [odb::dbInst_create $block $trunk_buffer "clk_trunk_$stage"]
+    set net [odb::dbNet_create $block "clk_trunk_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - [$trunk_buffer getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    set driver_net $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  puts [format "cts: trunk of %d buffers over %.0f um from (%.1f, %.1f)" [expr {$stages + 1}] [expr {double($length) / $dbu}] \
+    [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}]]
+  detailed_placement
+  foreach stage [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clk_trunk_*] {
+    [$block findInst $stage] setPlacementStatus FIRM
+  }
+
+  # CLOCK GATES
+  # Each clock gate drives the root of its own subtree. The RTL's x1 gate,
+  # placed by its enable logic, spent 80 ps on the wire to that root, so
+  # every gate moves to the centre of its registers and takes the x4 size.
+  set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    $inst swapMaster $gate_master
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+  detailed_placement
+
+  # TREE
+  # A balanced tree from the end of the trunk. Gated branches get trees of
+  # their own, since no net list is given. The builder's latency balancing
+  # is undone in the next step, and -delay_buffer_derate 0 does not stop it.
+  set_wire_estimates
+  estimate_parasitics -placement
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -delay_buffer_derate 0
+  detailed_placement
+  check_placement
+  global_connect
+  save_stage 6_2_0_tree
+  exit
+}
+
+# Late latency of the rising edge of clk at each clk sink, at one corner,
+# grouped by the clock gate above it ("free" for none)
+proc sink_latencies {corner} {
+  set block [ord::get_db_block]
+  set found {}
+  sta::worst_slack_cmd max
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  foreach pin [lsort -unique $pins] {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp "^\\S+ $corner \\^max clk \\^ \\(clock prop\\)" [$path tag]]} continue
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+    if {$latest eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set group [expr {[[$inst getMaster] isBlock] ? "macro" : [gate_of $inst]}]
+    dict lappend found $group [list $latest [get_full_name $pin]]
+  }
+  return $found
+}
+
+# The clock gate that drives a register's clock, through buffers
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return free
+    }
+    set net [$input getNet]
+  }
+  return free
+}
+
+proc report_latencies {corner} {
+  set all {}
+  dict for {group members} [sink_latencies $corner] {
+    set times [lsort -real [lmap member $members {lindex $member 0}]]
+    set count [llength $times]
+    puts [format "latency %s %-45s %5d sinks, %6.1f to %6.1f ps, median %6.1f" $corner $group $count \
+      [lindex $times 0] [lindex $times end] [lindex $times [expr {$count / 2}]]]
+    lappend all {*}$times
+  }
+  set all [lsort -real $all]
+  puts [format "latency %s all: %d sinks, %.1f to %.1f ps, skew %.1f ps" $corner [llength $all] [lindex $all 0] [lindex $all end] \
+    [expr {[lindex $all end] - [lindex $all 0]}]]
+}
+
+if {$step eq "survey"} {
+  load_stage $::env(SURVEY_STAGE)
+  set ::clock_tree_built 1
+  read_constraints func
+  set_wire_estimates
+  estimate_parasitics -placement
+  report_latencies slow
+  report_latencies fast
+  exit
+}
+
+if {$step eq "taps"} {
+  load_stage 6_2_0_tree
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # BALANCE
+  # The tree builder's own balancing put 13 delay buffers ahead of the
+  # ungated registers and more on gated branches, which took the latest
+  # sinks to 500 ps. Its delay buffers go. Each clock gate is moved to the
+  # level of the gate tree that brings its registers nearest to the ungated
+  # ones, once the macros are on.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "cts: $removed delay buffers of the tree builder removed"
+
+  # MACRO TAPS
+  # Macro clock pins hang on the first level of the ungated register tree,
+  # through a strong buffer of their own beside the macro. The first tree
+  # showed that the ungated registers lie in the south and middle, 70 to
+  # 90 um from the line buffer, and a leaf net there reached the macros at
+  # 400 ps, the latest of all sinks. From the first level the macros are
+  # clocked about 40 ps before the registers, which leaves hold margin at
+  # the 2,080 macro inputs. Pins closer than 20 um share a buffer.
+  set macro_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] eq "NULL"} {
+        set box [$iterm getBBox]
+        lappend macro_pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set groups {}
+  foreach pin $macro_pins {
+    lassign $pin iterm x y
+    set joined 0
+    set index 0
+    foreach group $groups {
+      lassign [lindex $group 0] other other_x other_y
+      if {abs($x - $other_x) + abs($y - $other_y) < 20 * $dbu} {
+        lset groups $index [linsert $group end $pin]
+        set joined 1
+        break
+      }
+      incr index
+    }
+    if {!$joined} {
+      lappend groups [list $pin]
+    }
+  }
+
+  # First-level nets of the ungated register tree
+  set branches {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_1_[0-9]+_[0-9]+_clk_trunk_[0-9]+_regs$} [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend branches [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  if {![llength $branches]} {
+    error "cts: the ungated register tree has no first-level nets"
+  }
+  puts "cts: [llength $branches] first-level nets in the register tree"
+
+  set tap_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach pin $group {
+      set x [expr {$x + [lindex $pin 1]}]
+      set y [expr {$y + [lindex $pin 2]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set best ""
+    set best_distance -1
+    foreach branch $branches {
+      lassign $branch net branch_x branch_y
+      set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set buffer [odb::dbInst_create $block $tap_buffer "clk_macro_tap_$index"]
+    set net [odb::dbNet_create $block "clk_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set names {}
+    foreach pin $group {
+      [lindex $pin 0] connect $net
+      lappend names "[[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]"
+    }
+    puts [format "cts: tap %d on %s, %.1f um away: %s" $index [$best getName] [expr {double($best_distance) / $dbu}] [join $names " "]]
+    incr index
+  }
+  detailed_placement
+
+  # GATE AND MACRO LEVELS
+  # A clock gate or macro tap buffer moves to the net of the ungated tree
+  # whose arrival, plus the delay below the pin and about 0.15 ps for every
+  # um of new wire, comes nearest to the median of the ungated registers.
+  # Macros aim 15 ps earlier, for hold at their inputs. Where even a leaf
+  # is too early, buffers of about 14 ps each go in front of the pin.
+  set ::clock_tree_built 1
+  read_constraints func
+  set_wire_estimates
+
+  # Each move changes the load, and so the arrival, of the nets involved,
+  # so the levels are chosen again from fresh arrivals, three times.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set latencies [sink_latencies slow]
+    set free [lsort -real [lmap member [dict get $latencies free] {lindex $member 0}]]
+    set target [lindex $free [expr {[llength $free] / 2}]]
+    puts [format "cts: ungated registers at %.1f ps median" $target]
+
+    proc pin_arrival {pin} {
+      set latest ""
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \^max clk \^ \(clock prop\)} [$path tag]]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+      $paths finish
+      return $latest
+    }
+
+    proc sta_pin {iterm} {
+      return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+
+    set root_net ""
+    foreach net [$block getNets] {
+      if {[regexp {^clk_trunk_([0-9]+)$} [$net getName]] && ($root_net eq "" || [string range [$net getName] 10 end] > [string range [$root_net getName] 10 end])} {
+        set root_net $net
+      }
+    }
+
+    # Candidate nets: the trunk's end and every net of the gate tree and the
+    # ungated register tree that drives buffers, with their driver's arrival
+    set candidates {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      if {$net ne $root_net && ![regexp {^clknet_.*clk_trunk_[0-9]+(_regs)?$} [$net getName]]} continue
+      set driver ""
+      set buffers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          incr buffers
+        }
+      }
+      if {$driver eq "" || $buffers == 0} continue
+      set arrival [pin_arrival [sta_pin $driver]]
+      if {$arrival eq ""} continue
+      set box [[$driver getInst] getBBox]
+      lappend candidates [list $net $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    puts "cts: [llength $candidates] candidate nets for gates and macro taps"
+
+    set moves {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set group [dict get $latencies [$inst getName]]
+        set input [$inst findITerm CLK]
+        set aim $target
+      } elseif {[string match clk_macro_tap_* [$inst getName]]} {
+        set group {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend group [list [pin_arrival [sta_pin $iterm]]]
+          }
+        }
+        set input [$inst findITerm A]
+        set aim [expr {$target - 15}]
+      } else {
+        continue
+      }
+      set times [lsort -real [lmap member $group {lindex $member 0}]]
+      set below [expr {[lindex $times [expr {[llength $times] / 2}]] - [pin_arrival [sta_pin $input]]}]
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      set best_error ""
+      foreach candidate $candidates {
+        lassign $candidate net arrival net_x net_y
+        set predicted [expr {$arrival + $below + 0.15 * double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+        set error [expr {abs($predicted - $aim)}]
+        if {$best_error eq "" || $error < $best_error} {
+          set best [list $net $predicted]
+          set best_error $error
+        }
+      }
+      lappend moves [list $inst $input {*}$best $aim]
+    }
+
+    set delay_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+    set added 0
+    foreach move $moves {
+      lassign $move inst input net predicted aim
+      set chain [expr {max(0, int(round(($aim - $predicted) / 14.0)))}]
+      set source $net
+      for {set stage 0} {$stage < $chain} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_buffer "clk_delay_${pass}_$added"]
+        set output [odb::dbNet_create $block "clk_delay_${pass}_$added"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set source $output
+        incr added
+      }
+      $input disconnect
+      $input connect $source
+      puts [format "cts: pass %d, %s on %s, %d delay buffers, predicted %.1f ps for %.1f" $pass [$inst getName] [$net getName] $chain $predicted $aim]
+    }
+    puts "cts: $added delay buffers in front of gates and macro taps"
+
+    # Delay buffers of an earlier pass that now drive nothing
+    set unused 1
+    while {$unused} {
+      set unused 0
+      foreach inst [$block getInsts] {
+        if {![string match clk_delay_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set unused 1
+      }
+    }
+    detailed_placement
+  }
+
+  detailed_placement
+  check_placement
+  global_connect
+  save_stage 6_2_1_taps
+  estimate_parasitics -placement
+  report_latencies slow
+  report_latencies fast
+  report_corners taps
+  exit
+}
+
+if {$step eq "repair"} {
+  load_stage 6_2_1_taps
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # With the tree built, the port budgets count from it.
+  set ::clock_tree_built 1
+  read_constraints func
+  set_wire_estimates
+  estimate_parasitics -placement
+  report_corners tree
+
+  # REPAIR
+  # Setup at the slow corner and hold at both. The kit's delay cells are
+  # barred with the fractional drives; they are freed for hold, where one
+  # gives the delay of three small buffers.
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_design
+  repair_timing -setup -repair_tns 100
+  set before [llength [get_cells -quiet hold*]]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+  puts "cts: [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers in the functional mode"
+  repair_timing -setup -repair_tns 100
+
+  # Hold buffers crowd the line buffer channels, which open only to the
+  # south, 47 um (173 rows) away. The legaliser may move cells that far.
+  detailed_placement -max_displacement {1000 250}
+  optimize_mirroring
+  check_placement
+  global_connect
+  estimate_parasitics -placement
+  save_stage 6_2_2_repair
+
+  report_corners repair
+  cell_count
+  report_latencies slow
+  report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -scenes slow > $build/6_2_2_repair_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -scenes fast > $build/6_2_2_repair_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_2_2_repair_drv.rpt
+  exit
+}
+
+if {$step eq "shift"} {
+  load_stage 6_2_2_repair
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # SHIFT MODE
+  # Scan shift paths from QN to SI are timed only with scan_en at 1.
+  set ::clock_tree_built 1
+  read_constraints shift
+  set_wire_estimates
+  estimate_parasitics -placement
+  report_corners shift
+
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  set before [llength [get_cells -quiet hold*]]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+  puts "cts: [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers in the shift mode"
+
+  detailed_placement -max_displacement {1000 250}
+  check_placement
+  global_connect
+  estimate_parasitics -placement
+  save_stage 6_2_cts
+  report_corners shift
+  cell_count
+  exit
+}

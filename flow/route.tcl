@@ -1,0 +1,112 @@
+source flow/corners.tcl
+
+# Two steps, each saved: global route, judged on congestion and timing
+# before anything else is spent, then detailed route and fill.
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+  load_stage 6_2_cts
+  set ::clock_tree_built 1
+  read_constraints func
+  set_wire_estimates
+
+  # LAYERS
+  # Signals from M2 up, since M1 carries the rails and the cells' pins. The
+  # clock stays on M4 and above. The platform's 0.25 serves every layer:
+  # the first map put all overflow in the two line buffer channels, which
+  # no layer setting relieves.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  # GLOBAL ROUTE
+  # Overflow is allowed so that the run ends with a congestion map and a
+  # figure to judge.
+  tee -variable route_log [list global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/6_3_congestion.rpt -verbose]
+  # The route's parasitics are kept for the clock check.
+  estimate_parasitics -global_routing -spef_file $build/6_3_global_route.spef
+  report_corners global_route
+  global_connect
+  save_stage 6_3_global_route
+
+  proc write_reports {} {
+    global build
+    cell_count
+    report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -scenes slow > $build/6_3_global_route_setup.rpt
+    report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -scenes fast > $build/6_3_global_route_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_3_global_route_drv.rpt
+  }
+
+  # The router writes a congestion report only when there is overflow.
+  proc overflow {report log} {
+    set total 0
+    if {[file exists $report]} {
+      set file [open $report]
+      foreach {match amount} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
+        incr total $amount
+      }
+      close $file
+    }
+    if {$total == 0 && [regexp {GRT-0115} $log]} {
+      error "global route: the router reports congestion that the report does not show"
+    }
+    return $total
+  }
+
+  # JUDGEMENT
+  # Detailed routing starts only from a global route without overflow and
+  # with setup within 10 ps at the slow corner. Repair on a congested route
+  # is not worth its time: at 77,000 nets one pass of repair_design with
+  # incremental routing had not ended after 16 minutes.
+  set total [overflow $build/6_3_congestion.rpt $route_log]
+  if {$total > 0} {
+    write_reports
+    error "global route: overflow $total, not ready for detailed routing"
+  }
+
+  # REPAIR
+  # Wire parasitics from the route replace the placement estimate. Repaired
+  # nets are routed again incrementally.
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+  detailed_placement -max_displacement {1000 250}
+  tee -variable route_log [list global_route -end_incremental -allow_congestion -congestion_report_file $build/6_3_congestion_repair.rpt]
+  estimate_parasitics -global_routing
+  report_corners global_route_repaired
+
+  # ANTENNAS
+  # The kit has no antenna rules, so this finds nothing. It stays in to
+  # fail loudly if a later technology file brings some.
+  check_antennas
+
+  global_connect
+  save_stage 6_3_global_route
+  write_reports
+
+  set total [overflow $build/6_3_congestion_repair.rpt $route_log]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  puts [format "global route: overflow %d, setup WNS %.1f ps at the slow corner" $total $setup]
+  if {$total > 0 || $setup < -10} {
+    error "global route: not ready for detailed routing"
+  }
+  exit
+}
+
+if {$step eq "detail"} {
+  load_stage 6_3_global_route
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # DETAILED ROUTE
+  detailed_route -output_drc $build/6_4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+  check_antennas
+
+  # FILL
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement
+  save_stage 6_4_route
+  exit
+}
