@@ -13,8 +13,9 @@ patch set.
 
 Placed layout of revision a0, run a0-02 (commit 1a82fa1).
 
-**Status: not signed off.** The design has reached detailed placement. Clock
-tree, routing, GDS and the whole sign-off run are not done yet.
+**Status: not signed off.** The design has been placed within the timing mark
+(runs/a0-02), and a first clock tree and global route have run (runs/a0-03).
+Detailed routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ placement wire estimates.
 | size | about 50,000 cells | 67,794 placed cells | runs/a0-01 |
 | base utilization | 44% | 44.7% at synthesis, outline from the first synthesis | runs/a0-02 |
 | SLVT share | at most 25% of cells | 0.2% after placement | runs/a0-02 |
-| clock insertion, skew | 350 ps, 80 ps | not measured yet | |
+| clock insertion, skew | 350 ps, 80 ps | 362.0 ps (missed), 79.6 ps, placement parasitics | runs/a0-03 |
 | static IR drop | 3% per rail | not measured yet | |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage` |
@@ -52,6 +53,9 @@ own checks, and ends with a line of passed and failed steps.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make check-cells` | SLVT share and utilization |
+| `make scan-stitch cts route gds` | back half of the flow, through GDS |
+| `make scan-sim` | shift simulation through all nine chains of the stitched netlist |
+| `make check-clock` | clock insertion and skew over every `clk` sink |
 
 `REV=b0` selects the next revision once it exists.
 
@@ -77,7 +81,13 @@ kit is copied into the repository.
 
 ## Open items
 
-- Clock tree, scan stitching, routing, GDS and the whole sign-off run.
+- Global route overflowed (404 gcells) in the 14 um line-buffer bank channels;
+  the channels are now 20 um and the flow must be judged at global route
+  again. Detailed route, GDS and the whole sign-off run have not run.
+- Clock insertion is 12 ps over its limit, and skew is within 0.4 ps of it.
+- In shift mode the crossing bound from `clk` to `pclk` also catches `rst_n`,
+  a constraint fault, and one hold path at the `rst_n` synchroniser is 19 ps
+  short.
 - The head-op search paths have no slack margin after placement (runs/a0-02).
 - The design places about 36% above the planned 50,000 cells; REGS_PER_PASS does
   not move size (runs/a0-01).
