@@ -77,3 +77,8 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Under test_mode rst_n also reaches the pclk copy of the core reset state,
+# through the synchroniser's bypass. The tester holds it for the whole shift
+# cycle, so it gets the shift period in place of the functional bound above.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [get_clocks pclk]
