@@ -85,9 +85,8 @@ kit is copied into the repository.
   the channels are now 20 um and the flow must be judged at global route
   again. Detailed route, GDS and the whole sign-off run have not run.
 - Clock insertion is 12 ps over its limit, and skew is within 0.4 ps of it.
-- In shift mode the crossing bound from `clk` to `pclk` also catches `rst_n`,
-  a constraint fault, and one hold path at the `rst_n` synchroniser is 19 ps
-  short.
+- In shift mode one hold path at the `rst_n` synchroniser was 19 ps short
+  (runs/a0-03).
 - The head-op search paths have no slack margin after placement (runs/a0-02).
 - The design places about 36% above the planned 50,000 cells; REGS_PER_PASS does
   not move size (runs/a0-01).
