@@ -57,6 +57,17 @@ The commit is the one whose files the run used.
      - not run
      - 74,642 cells
 
+   * - a0-04 20 um bank channels
+     - see record
+     - global route
+     - -56.3
+     - -539
+     - -13.2 (FF)
+     - 0
+     - not run
+     - 74,003 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
-`a0-02 placement <a0-02-placement.rst>`_ and
-`a0-03 clock tree and global route <a0-03-clock-route.rst>`_.
+`a0-02 placement <a0-02-placement.rst>`_,
+`a0-03 clock tree and global route <a0-03-clock-route.rst>`_ and
+`a0-04 wider bank channels <a0-04-wider-channels.rst>`_.
