@@ -14,7 +14,8 @@ patch set.
 Placed layout of revision a0, run a0-02 (commit 1a82fa1).
 
 **Status: not signed off.** The design has been placed within the timing mark
-(runs/a0-02), and a first clock tree and global route have run (runs/a0-03).
+(runs/a0-02), and the clock tree and global route have run (runs/a0-03,
+runs/a0-04).
 Detailed routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
@@ -81,9 +82,10 @@ kit is copied into the repository.
 
 ## Open items
 
-- Global route overflowed (404 gcells) in the 14 um line-buffer bank channels;
-  the channels are now 20 um and the flow must be judged at global route
-  again. Detailed route, GDS and the whole sign-off run have not run.
+- Global route overflowed (404 gcells) in the 14 um line-buffer bank channels
+  (runs/a0-03). At 20 um it routes without overflow, at -56.3 ps of setup
+  before repair, and repair stopped on a router fault, GRT-0229 (runs/a0-04).
+  Detailed route, GDS and the whole sign-off run have not run.
 - Clock insertion is 12 ps over its limit, and skew is within 0.4 ps of it.
 - In shift mode one hold path at the `rst_n` synchroniser was 19 ps short
   (runs/a0-03).
