@@ -18,6 +18,15 @@ if {$step eq "global"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
 
+  # The tree's root nets carry a non-default rule. With it, the incremental
+  # route after repair stopped on an edge usage of 65,535 (GRT-0229), a count
+  # gone below zero; without it the same repair routes.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   # GLOBAL ROUTE
   # Overflow is allowed so that the run ends with a congestion map and a
   # figure to judge.

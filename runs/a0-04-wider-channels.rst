@@ -67,3 +67,22 @@ same edges had no overflow a step earlier. The database before repair is
 saved. Not run: detailed route, GDS, sign-off. Next: the incremental route
 fault (the clock nets' non-default rules are the first suspect), clock
 insertion and skew on this floorplan, and the 22 setup endpoints.
+
+a0-05 Global route without the clock nets' non-default rule
+-----------------------------------------------------------
+
+The same ``6_2_cts.odb`` was routed again with the non-default rule taken off
+the 50 clock nets that had one, as ``flow/route.tcl`` now does. The first global
+route again had no overflow, and the repair after it ran through::
+
+   global_route slow: setup WNS -39.1 ps, TNS -342.1 ps, hold WNS -2.5 ps
+   global_route fast: setup WNS 264.9 ps, TNS 0.0 ps, hold WNS -10.6 ps
+   global_route_repaired slow: setup WNS -22.3 ps, TNS -31.2 ps, hold WNS 12.6 ps
+   global_route_repaired fast: setup WNS 223.0 ps, TNS 0.0 ps, hold WNS 1.3 ps
+   cells 74526, SLVT 1129 (1.5%)
+
+The incremental route at the end of repair warned of congestion (GRT-0115)
+without writing its congestion report, so its overflow was not measured, and
+the step failed on that, as it should. Detailed routing was not started. The
+clock nets now route with default spacing, which the clock check and the
+detailed route's DRC have yet to judge.

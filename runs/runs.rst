@@ -67,7 +67,17 @@ The commit is the one whose files the run used.
      - not run
      - 74,003 cells
 
+   * - a0-05 clock nets without non-default rule
+     - see record
+     - global route and repair
+     - -22.3
+     - -31.2
+     - 1.3 (FF)
+     - not measured
+     - not run
+     - 74,526 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_ and
-`a0-04 wider bank channels <a0-04-wider-channels.rst>`_.
+`a0-04 and a0-05 wider bank channels <a0-04-wider-channels.rst>`_.
