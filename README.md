@@ -83,9 +83,10 @@ kit is copied into the repository.
 ## Open items
 
 - Global route overflowed (404 gcells) in the 14 um line-buffer bank channels
-  (runs/a0-03). At 20 um it routes without overflow, at -56.3 ps of setup
-  before repair, and repair stopped on a router fault, GRT-0229 (runs/a0-04).
-  Detailed route, GDS and the whole sign-off run have not run.
+  (runs/a0-03). At 20 um it routes without overflow (runs/a0-04), and with
+  the clock nets' non-default rule taken off, repair reaches -22.3 ps of setup
+  at SS (runs/a0-05). The overflow after repair's incremental route is not
+  measured yet. Detailed route, GDS and the whole sign-off run have not run.
 - Clock insertion is 12 ps over its limit, and skew is within 0.4 ps of it.
 - In shift mode one hold path at the `rst_n` synchroniser was 19 ps short
   (runs/a0-03).
