@@ -104,6 +104,54 @@ if {$step eq "tree"} {
   # placed by its enable logic, spent 80 ps on the wire to that root, so
   # every gate moves to the centre of its registers and takes the x4 size.
   set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+
+  # A gate of over 600 registers spread across the block gave a subtree
+  # 50 ps deep from its first register to its last. Such a gate is split
+  # into four copies, each with the registers of one quarter of its spread,
+  # by halving the longer side twice. The copies share the gate's clock,
+  # enable and test enable.
+  proc halves {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set middle [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+  }
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $sinks] <= 600} continue
+    set quarters {}
+    foreach half [halves $sinks] {
+      lappend quarters {*}[halves $half]
+    }
+    foreach quarter [lrange $quarters 1 end] copy {1 2 3} {
+      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$copy"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      $clone setLocation {*}[$inst getLocation]
+      $clone setPlacementStatus PLACED
+      foreach sink $quarter {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+    }
+    puts [format "cts: %s split into four gates of %s registers" [$inst getName] [join [lmap quarter $quarters {llength $quarter}] ", "]]
+    incr split
+  }
+
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set sum_x 0.0
@@ -346,7 +394,8 @@ if {$step eq "taps"} {
   # GATE AND MACRO LEVELS
   # A clock gate or macro tap buffer moves to the net of the ungated tree
   # whose arrival, plus the delay below the pin and about 0.15 ps for every
-  # um of new wire, comes nearest to the median of the ungated registers.
+  # um of new wire, comes nearest to the middle of the ungated registers'
+  # spread.
   # Macros aim 15 ps earlier, for hold at their inputs. Where even a leaf
   # is too early, buffers of about 14 ps each go in front of the pin.
   set ::clock_tree_built 1
@@ -354,13 +403,13 @@ if {$step eq "taps"} {
   set_wire_estimates
 
   # Each move changes the load, and so the arrival, of the nets involved,
-  # so the levels are chosen again from fresh arrivals, three times.
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  # so the levels are chosen again from fresh arrivals, four times.
+  for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     set latencies [sink_latencies slow]
     set free [lsort -real [lmap member [dict get $latencies free] {lindex $member 0}]]
-    set target [lindex $free [expr {[llength $free] / 2}]]
-    puts [format "cts: ungated registers at %.1f ps median" $target]
+    set target [expr {([lindex $free 0] + [lindex $free end]) / 2.0}]
+    puts [format "cts: ungated registers from %.1f to %.1f ps, gates aim at %.1f" [lindex $free 0] [lindex $free end] $target]
 
     proc pin_arrival {pin} {
       set latest ""
@@ -411,6 +460,8 @@ if {$step eq "taps"} {
     }
     puts "cts: [llength $candidates] candidate nets for gates and macro taps"
 
+    # The branch buffer's own delay, at the slow corner with a long wire
+    set branch_delay 20.0
     set moves {}
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
@@ -435,11 +486,40 @@ if {$step eq "taps"} {
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+      # The branch buffer and its wire, as measured on the last pass: from
+      # the branch buffer's input to the pin, less the delay buffers between
+      set chain 0
+      set driver ""
+      set net [$input getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match clk_delay_* [$driver getName]]} break
+        incr chain
+        set net [[$driver findITerm A] getNet]
+      }
+      set approach ""
+      if {$driver ne "" && [string match clk_branch_* [$driver getName]]} {
+        set branch_box [$driver getBBox]
+        set branch_distance [expr {double(abs(([$branch_box xMin] + [$branch_box xMax]) / 2 - $x) + abs(([$branch_box yMin] + [$branch_box yMax]) / 2 - $y)) / $dbu}]
+        set approach [expr {[pin_arrival [sta_pin $input]] - [pin_arrival [sta_pin [$driver findITerm A]]] - 14.0 * $chain}]
+      }
+
       set best ""
       set best_error ""
       foreach candidate $candidates {
         lassign $candidate net arrival net_x net_y
-        set predicted [expr {$arrival + $below + 0.15 * double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+        set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+        if {$approach eq ""} {
+          set predicted [expr {$arrival + $branch_delay + 0.15 * $distance + $below}]
+        } else {
+          set predicted [expr {$arrival + $approach + 0.15 * ($distance - $branch_distance) + $below}]
+        }
         set error [expr {abs($predicted - $aim)}]
         if {$best_error eq "" || $error < $best_error} {
           set best [list $net $predicted]
@@ -450,11 +530,30 @@ if {$step eq "taps"} {
     }
 
     set delay_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+    set branch_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
     set added 0
+    set branches 0
     foreach move $moves {
       lassign $move inst input net predicted aim
       set chain [expr {max(0, int(round(($aim - $predicted) / 14.0)))}]
-      set source $net
+
+      # A branch buffer beside the net's driver takes the wire to the gate
+      # or tap, so that the registers on that net keep their arrival.
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set buffer [odb::dbInst_create $block $branch_buffer "clk_branch_${pass}_$branches"]
+      set output [odb::dbNet_create $block "clk_branch_${pass}_$branches"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      incr branches
+      set source $output
       for {set stage 0} {$stage < $chain} {incr stage} {
         set buffer [odb::dbInst_create $block $delay_buffer "clk_delay_${pass}_$added"]
         set output [odb::dbNet_create $block "clk_delay_${pass}_$added"]
@@ -477,7 +576,7 @@ if {$step eq "taps"} {
     while {$unused} {
       set unused 0
       foreach inst [$block getInsts] {
-        if {![string match clk_delay_* [$inst getName]]} continue
+        if {![string match clk_delay_* [$inst getName]] && ![string match clk_branch_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {[llength [$output getITerms]] > 1} continue
         odb::dbInst_destroy $inst
