@@ -12,11 +12,13 @@ if {$step eq "global"} {
 
   # LAYERS
   # Signals from M2 up, since M1 carries the rails and the cells' pins. The
-  # clock stays on M4 and above. The platform's 0.25 serves every layer:
-  # the first map put all overflow in the two line buffer channels, which
-  # no layer setting relieves.
+  # clock stays on M4 and above. The platform's 0.25 holds on M2 and M3.
+  # The route after repair overflowed by one track in 68 gcells between
+  # the northern macros, on M3, M5 and M7, with M5 to M7 at 5 to 27% use,
+  # and the router asked for less adjustment: M4 to M7 keep 0.10.
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.10
 
   # The tree's root nets carry a non-default rule. With it, the incremental
   # route after repair stopped on an edge usage of 65,535 (GRT-0229), a count
@@ -81,7 +83,12 @@ if {$step eq "global"} {
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 5 -max_buffer_percent 20
   detailed_placement -max_displacement {1000 250}
-  tee -variable route_log [list global_route -end_incremental -allow_congestion -congestion_report_file $build/6_3_congestion_repair.rpt]
+  global_route -end_incremental -allow_congestion
+
+  # The incremental router reports congestion (GRT-0115) without writing
+  # its report, so every net is routed again from scratch, and that route,
+  # with its own report, is the one judged and kept.
+  tee -variable route_log [list global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/6_3_congestion_repair.rpt -verbose]
   estimate_parasitics -global_routing
   report_corners global_route_repaired
 
@@ -108,8 +115,7 @@ if {$step eq "detail"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   # DETAILED ROUTE
-  detailed_route -output_drc $build/6_4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/6_4_route_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas
 
   # FILL
