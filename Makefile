@@ -7,7 +7,7 @@ TIME = /usr/bin/time -f "%e s, %M kB" -o
 
 export REV BUILD_DIR RTL_FILES REGS_PER_PASS
 
-.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop check-cells test-check-cells scan-sim test-scan-sim
+.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -75,6 +75,13 @@ scan-sim: $(BUILD_DIR)/6_1_stitch.odb
 	env DB=$(BUILD_DIR)/6_1_stitch.odb NETLIST=$(BUILD_DIR)/6_1_stitch.v $(OPENROAD) flow/netlist.tcl > /dev/null
 	SCAN_WORK=$(BUILD_DIR)/scan tests/scan/run.sh $(BUILD_DIR)/6_1_stitch.v $(BUILD_DIR)/6_1_stitch_chains.txt
 
+# The same shift through every chain of the final netlist
+scan-sim-final: $(BUILD_DIR)/6_final.odb
+	SCAN_WORK=$(BUILD_DIR)/scan_final tests/scan/run.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_1_stitch_chains.txt
+
+check-cells-final: $(BUILD_DIR)/6_final.odb
+	env CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -log $(BUILD_DIR)/check_cells_final.log flow/check_cells.tcl
+
 test-scan-sim: $(BUILD_DIR)/6_1_stitch.odb
 	env DB=$(BUILD_DIR)/6_1_stitch.odb NETLIST=$(BUILD_DIR)/6_1_stitch.v $(OPENROAD) flow/netlist.tcl > /dev/null
 	tests/cases/scan_cut_chain.sh $(BUILD_DIR)/6_1_stitch.v $(BUILD_DIR)/6_1_stitch_chains.txt
@@ -86,6 +93,11 @@ function:
 
 early: $(BUILD_DIR)/5_1_global.odb
 	signoff run signoff/vlsu.toml -D rev=$(REV) --early $(BUILD_DIR)/5_1_global.odb -j 8 --out build/signoff/early-$(REV)
+
+# The whole sign-off: RTL to GDS, every check of signoff in both modes, and
+# the project's own checks on the final layout
+signoff:
+	tests/signoff.sh
 
 # The test command: function checks beside the flow through global
 # placement, then the checks on the placed database.

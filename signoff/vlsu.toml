@@ -54,3 +54,14 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
+
+# SCAN
+# The RTL declares the scan ports and ties scan_out low; the flow swaps the
+# flops for scan flops and stitches nine chains by placement. The functional
+# comparison holds scan_en and test_mode low.
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, in the flow's scan and stitch stages"
