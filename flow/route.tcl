@@ -47,18 +47,17 @@ if {$step eq "global"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_3_global_route_drv.rpt
   }
 
-  # The router writes a congestion report only when there is overflow.
-  proc overflow {report log} {
-    set total 0
-    if {[file exists $report]} {
-      set file [open $report]
-      foreach {match amount} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
-        incr total $amount
-      }
-      close $file
+  # Overflow is read from the router's own table, the last "Total" line of
+  # its report in the log. The congestion report file is no measure: a
+  # route without overflow wrote the markers of an earlier route into it.
+  proc overflow {log} {
+    set lines [regexp -all -line -inline {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $log]
+    if {![llength $lines]} {
+      error "global route: no overflow table in the router's log"
     }
+    set total [lindex $lines end]
     if {$total == 0 && [regexp {GRT-0115} $log]} {
-      error "global route: the router reports congestion that the report does not show"
+      error "global route: the router reports congestion that its table does not show"
     }
     return $total
   }
@@ -68,7 +67,7 @@ if {$step eq "global"} {
   # with setup within 10 ps at the slow corner. Repair on a congested route
   # is not worth its time: at 77,000 nets one pass of repair_design with
   # incremental routing had not ended after 16 minutes.
-  set total [overflow $build/6_3_congestion.rpt $route_log]
+  set total [overflow $route_log]
   if {$total > 0} {
     write_reports
     error "global route: overflow $total, not ready for detailed routing"
@@ -101,7 +100,7 @@ if {$step eq "global"} {
   save_stage 6_3_global_route
   write_reports
 
-  set total [overflow $build/6_3_congestion_repair.rpt $route_log]
+  set total [overflow $route_log]
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
   puts [format "global route: overflow %d, setup WNS %.1f ps at the slow corner" $total $setup]
   if {$total > 0 || $setup < -10} {
