@@ -70,6 +70,8 @@ if {$step eq "tree"} {
 
   # The trunk buffers are of a size that the tree builder does not use, so
   # that it takes them as part of the netlist and builds on from their end.
+  # Nets added here never share a cell's name, which a netlist reader
+  # refuses.
   set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
   set driver_net $clock_net
   set loads {}
@@ -80,7 +82,7 @@ if {$step eq "tree"} {
     set x [expr {$start_x + ($centre_x - $start_x) * $stage / $stages}]
     set y [expr {$start_y + ($centre_y - $start_y) * $stage / $stages}]
     set buffer [odb::dbInst_create $block $trunk_buffer "clk_trunk_$stage"]
-    set net [odb::dbNet_create $block "clk_trunk_$stage"]
+    set net [odb::dbNet_create $block "clk_trunk_${stage}_out"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm Y] connect $net
@@ -340,7 +342,7 @@ if {$step eq "taps"} {
   # First-level nets of the ungated register tree
   set branches {}
   foreach net [$block getNets] {
-    if {![regexp {^clknet_1_[0-9]+_[0-9]+_clk_trunk_[0-9]+_regs$} [$net getName]]} continue
+    if {![regexp {^clknet_1_[0-9]+_[0-9]+_clk_trunk_[0-9]+_out_regs$} [$net getName]]} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set box [[$iterm getInst] getBBox]
@@ -431,9 +433,11 @@ if {$step eq "taps"} {
     }
 
     set root_net ""
+    set root_stage -1
     foreach net [$block getNets] {
-      if {[regexp {^clk_trunk_([0-9]+)$} [$net getName]] && ($root_net eq "" || [string range [$net getName] 10 end] > [string range [$root_net getName] 10 end])} {
+      if {[regexp {^clk_trunk_([0-9]+)_out$} [$net getName]  -> stage] && $stage > $root_stage} {
         set root_net $net
+        set root_stage $stage
       }
     }
 
@@ -442,7 +446,7 @@ if {$step eq "taps"} {
     set candidates {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
-      if {$net ne $root_net && ![regexp {^clknet_.*clk_trunk_[0-9]+(_regs)?$} [$net getName]]} continue
+      if {$net ne $root_net && ![regexp {^clknet_.*clk_trunk_[0-9]+_out(_regs)?$} [$net getName]]} continue
       set driver ""
       set buffers 0
       foreach iterm [$net getITerms] {
@@ -546,7 +550,7 @@ if {$step eq "taps"} {
         }
       }
       set buffer [odb::dbInst_create $block $branch_buffer "clk_branch_${pass}_$branches"]
-      set output [odb::dbNet_create $block "clk_branch_${pass}_$branches"]
+      set output [odb::dbNet_create $block "clk_branch_${pass}_${branches}_out"]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
@@ -556,7 +560,7 @@ if {$step eq "taps"} {
       set source $output
       for {set stage 0} {$stage < $chain} {incr stage} {
         set buffer [odb::dbInst_create $block $delay_buffer "clk_delay_${pass}_$added"]
-        set output [odb::dbNet_create $block "clk_delay_${pass}_$added"]
+        set output [odb::dbNet_create $block "clk_delay_${pass}_${added}_out"]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $output
