@@ -65,3 +65,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, in the flow's scan and stitch stages"
+
+# CROSSINGS
+# clk and pclk are unrelated. Every crossing is a two-flop synchroniser of a
+# toggle or level, or a word that is held still while such a synchroniser
+# carries the request to load it (Interface specification, Chicken bits and
+# Event counters). Scan shift is not searched.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+modes = ["func"]
+reason = "core reset, taken into clk by its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.meta"]
+modes = ["func"]
+reason = "APB reset, taken into pclk by its two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_n_sync"]
+reason = "core reset state seen in pclk, for the chicken resend and the counter read's error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.counter_acknowledge", "u_apb.counter_request", "u_apb.u_chicken.acknowledge", "u_apb.u_chicken.request", "u_apb.u_chicken.stale"]
+reason = "toggle request and acknowledge of the counter read and the chicken word, and the chicken copy's stale flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_chicken.send_word"]
+to = ["chicken"]
+reason = "chicken word, held from the request toggle until its acknowledge; the copy loads on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.counter_select"]
+to = ["u_apb.counter_count"]
+reason = "counter number, held from the read request toggle until its acknowledge; the snapshot loads on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.counter_count"]
+to = ["prdata"]
+reason = "counter snapshot, held from its load until the next request; prdata takes it once the synchronised acknowledge ends the wait"
