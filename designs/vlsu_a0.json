@@ -47,7 +47,9 @@
       "+test=miss",
       "+test=reset",
       "+test=apb",
-      "+test=slots"
+      "+test=slots",
+      "+test=late_returns",
+      "+test=vrf_hold,empty,ff_clear,chicken_reset"
     ]
   },
   "spec": "doc/interface.rst",

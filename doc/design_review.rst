@@ -122,3 +122,70 @@ argument.
      - None. The block is one level, and 3% per rail is its own figure from its
        supply pins. The chip's drop above them is outside the block.
      - sign-off ``ir`` check
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was worked through the RTL and given a bench run that reaches it; the runs
+were seen to fail on a copy of the RTL with the weakness put in, and pass on the
+design. None needed a design change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - how the design meets it
+     - covered by
+   * - DR-16
+     - Two-line four-register loads return late and in order while an older op
+       holds the crossbar. If a stalled window let only younger ops' lines go
+       to the banks, the next head op's line would be overwritten in the
+       return register and completion would hang.
+     - serious
+     - The window never stalls: a complete head op simply stays the head until
+       the rotate stage takes it, and a line that is not the current head's
+       goes to its bank and is read back when its op becomes the head.
+     - ``late_returns`` (directed late returns with held VRF ports, then random
+       in-order latency and VRF ready)
+   * - DR-17
+     - A load completes while its registers still wait in the result buffer;
+       the core frees and reuses the destination, which the late write then
+       corrupts.
+     - serious
+     - A load completes only once its port-register transfers are counted, so
+       no earlier than the cycle after its last VRF write transfer (Interface
+       specification, Completion).
+     - ``vrf_hold``, and in every run a check that no ``ok`` load completes
+       before its last VRF write and that no write goes to a register that no
+       load in flight holds
+   * - DR-18
+     - With a toggle request, a reset of one domain alone leaves the chicken
+       copy depending on whether the number of writes was odd or even.
+     - serious
+     - The core side never resets its view of the toggle; a core reset marks
+       the copy stale, which resends the word once the reset ends, and an APB
+       reset makes no edge and sends the zero when it ends.
+     - ``chicken_reset`` (each reset alone after one to four writes, copy
+       judged by NO_FF and SERIAL behaviour and by read-back)
+   * - DR-19
+     - A first-fault clear misses a request held by a low ready and cuts the
+       mask of another op's request.
+     - serious
+     - The clear is kept with the op in the crack register, which a
+       first-fault op leaves only once both request ports are empty, and is
+       applied at the port's output even while ready is low.
+     - ``ff_clear``, and in every run a check that an offered mask loses only
+       bytes that a clear of its own op removed
+   * - DR-20
+     - Lines and ops with no active byte had no defined behaviour.
+     - minor
+     - The specification now says that an empty line is never requested, and
+       that such an op completes ``ok`` with ``rob_ffr`` all ones, a load after
+       writing zeros; a request already offered whose mask empties still
+       transfers.
+     - ``empty`` (loop tails, three-line images, all-zero loads and stores,
+       also under VRF backpressure and after a reset)

@@ -259,7 +259,8 @@ ascending address. The order between the two ports is free. A tag is never
 reused on a port before its response has returned.
 
 An op with no active byte sends no request. A load of that kind writes its N
-registers with zeros.
+registers with zeros. A legal op of that kind, first-fault or not, completes
+``ok`` with ``rob_ffr`` all ones, a load after its last zero write.
 
 L1D rules
 ~~~~~~~~~
@@ -342,8 +343,10 @@ A clear also acts on the op's requests that have not transferred yet. If a
 fault beyond the first active element is on ``l1d_retP_valid`` in cycle t, every
 request of that op that transfers in cycle t + 2 or later carries no mask byte
 at or above the op's image offset ``e * E``. A request whose mask becomes empty
-before it is offered is not sent. Requests that already transferred still get
-their responses, and the cleared bytes are zeroed in the result.
+before it is offered is not sent; one already offered still transfers, with the
+empty mask, and its response changes nothing. A clear never acts on another
+op's requests. Requests that already transferred still get their responses,
+and the cleared bytes are zeroed in the result.
 
 Chicken bit ``NO_FF`` makes every op behave as if ``disp_ff`` were clear. Such an
 op is legal if it would be legal without the flag.

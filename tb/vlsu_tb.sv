@@ -15,6 +15,8 @@ module vlsu_tb;
   localparam int GEN_STORE = 4;
   localparam int GEN_FIRST_FAULT = 5;
   localparam int GEN_RANDOM = 6;
+  localparam int GEN_LATE = 7;
+  localparam int GEN_EMPTY = 8;
 
   // APB addresses
   localparam logic [11:0] CHICKEN = 12'h000;
@@ -152,6 +154,7 @@ module vlsu_tb;
   // RUN
 
   string test_name;
+  string test_part;
   int unsigned seed = 1;
 
   // FAILURE
@@ -162,7 +165,7 @@ module vlsu_tb;
   function automatic void fail(string reason);
     if (!finished) begin
       finished = 1;
-      $display("BENCH FAIL test %s cycle %0d time %0t: %s", test_name, cyc, $realtime, reason);
+      $display("BENCH FAIL test %s cycle %0d time %0t: %s", test_part, cyc, $realtime, reason);
       $finish;
     end
   endfunction
@@ -178,6 +181,14 @@ module vlsu_tb;
   int vrf_ready_pct [2] = '{100, 100};
   bit req_stall [2] = '{0, 0};
   bit garbage_returns = 0;
+  bit fifo_returns = 0;         // the L1D answers each port in request order
+  int req_budget [2] = '{-1, -1};       // transfers left before ready falls, -1 for no limit
+  int req_release_cyc [2] = '{0, 0};    // ready stays low before this cycle
+  int vrf_release_cyc [2] = '{0, 0};
+  int fault_hook_id = -1;               // a clear of this op sets the request release cycles
+  int fault_hook_delay [2] = '{-1, -1};
+  int vrf_hook_id = -1;                 // the first response of this op sets the VRF release cycles
+  int vrf_hook_length [2] = '{0, 0};
   int gen_mode = GEN_LOAD1;
   int gen_left = 0;
   int gap_pct = 0;
@@ -239,6 +250,7 @@ module vlsu_tb;
   int       o_done_cyc [RING];
   bit       o_uncontended [RING];
   int       o_slot [RING];          // from its tags
+  int       o_wait_first [RING];    // first cycle a request of the op was offered and not taken
   logic [2:0][15:0] o_force_latency [RING];
   logic [2:0][1:0] o_force_fault [RING];
 
@@ -403,6 +415,39 @@ module vlsu_tb;
           value.pred = pred(value.esize);
           value.addr = addr(value.esize, 0);
         end
+        GEN_LATE: begin
+          // Mostly two-line four-register loads, so that lines queue behind a late one
+          value.nreg = 3;
+          value.pred = chance(80) ? '1 : pred(value.esize);
+          value.addr = 48'h0000_6800_0000 + 48'(range(0, 4095) * 64);
+          if (chance(30)) begin
+            value.nreg = 2'(range(0, 3));
+            value.addr = addr(value.esize, 0);
+            value.kind = chance(30) ? 2'(KIND_STORE) : 2'(KIND_LOAD);
+          end
+        end
+        GEN_EMPTY: begin
+          value.nreg = 2'(range(0, 3));
+          value.kind = chance(25) ? 2'(KIND_STORE) : 2'(KIND_LOAD);
+          value.addr = addr(value.esize, 0);
+          value.pred = pred(value.esize);
+          value.ff = value.kind == KIND_LOAD && value.nreg == 0 && chance(30);
+          if (chance(45)) begin
+            // No active element; the bits between element starts are not used
+            value.pred = word();
+            for (int i = 0; i < 32; i += 1 << value.esize)
+              value.pred[i] = 1'b0;
+          end else if (chance(40)) begin
+            // The line at either end of the image holds no active byte
+            value.addr[5:0] = 6'(range(33, 63));
+            value.pred = '0;
+            for (int i = 0; i < 32; i += 1 << value.esize)
+              value.pred[i] = 1'b1;
+            if (value.nreg == 0)
+              value.pred = chance(50) ? value.pred & (32'(64'(1) << (64 - int'(value.addr[5:0]))) - 32'd1)
+                                      : value.pred & ~(32'(64'(1) << (64 - int'(value.addr[5:0]))) - 32'd1);
+          end
+        end
         default: begin
           value.kind = chance(4) ? 2'(range(2, 3)) : chance(25) ? 2'(KIND_STORE) : 2'(KIND_LOAD);
           value.esize = chance(4) ? 3'(range(4, 7)) : 3'(range(0, 3));
@@ -529,6 +574,7 @@ module vlsu_tb;
     o_last_resp[i] = -1;
     o_first_req[i] = -1;
     o_slot[i] = -1;
+    o_wait_first[i] = -1;
     o_nclear[i] = 0;
     o_settled[i] = 0;
     o_written[i] = 0;
@@ -658,9 +704,63 @@ module vlsu_tb;
     tag_line[port][tag] = req_line[port];
     o_xfer_cyc[i][x] = cyc;
     o_nxfer[i]++;
+    if (req_budget[port] > 0)
+      req_budget[port]--;
     count_uops++;
     last_request_cyc = cyc;
     l1d_schedule(port, int'(tag), id, k);
+  endfunction
+
+  // Reach counters, seen at the ports only. A late return: a line of the oldest
+  // op still waiting for lines arrives while at least two older loads have
+  // registers to write, and a line of another op follows on that port in the
+  // next cycle.
+  int late_mark [2] = '{-10, -10};
+  int late_mark_id [2];
+  int late_hits = 0;
+  int clear_other_hits = 0;         // a clear while another op's request waits on a port
+  int clear_own_hits = 0;           // a clear while the op's own request waits with bytes it removes
+
+  function automatic void note_late_return(int port, int id);
+    int y;
+    int busy;
+    bit head;
+    if (late_mark[port] == cyc - 1 && late_mark_id[port] != id)
+      late_hits++;
+    late_mark[port] = -10;
+    head = 1;
+    busy = 0;
+    foreach (rob_q[n]) begin
+      y = rob_q[n];
+      if (y < id) begin
+        if (o_nresp[ring(y)] != o_nreq[ring(y)] || o_nxfer[ring(y)] != o_nreq[ring(y)])
+          head = 0;
+        if (is_load(o_op[ring(y)]) && o_nreq[ring(y)] > 0 && o_written[ring(y)] != 4'((1 << registers(o_op[ring(y)])) - 1))
+          busy++;
+      end
+    end
+    if (head && busy >= 2 && is_load(o_op[ring(id)])) begin
+      late_mark[port] = cyc;
+      late_mark_id[port] = id;
+    end
+  endfunction
+
+  function automatic void note_clear(int id, int point);
+    int code;
+    int x;
+    for (int p = 0; p < 2; p++)
+      if (req_valid[p] && !req_ready[p] && req_q[p].size() > 0) begin
+        code = req_q[p][0];
+        x = code & 3;
+        if ((code >> 2) != id)
+          clear_other_hits++;
+        else
+          for (int b = 0; b < 64; b++)
+            if (req_mask[p][b] && byte_offset(o_op[ring(id)], int'(o_req[ring(id)][x].index), b) >= point) begin
+              clear_own_hits++;
+              break;
+            end
+      end
   endfunction
 
   function automatic void on_return(int port);
@@ -679,9 +779,14 @@ module vlsu_tb;
     o_resp_cyc[i][tag_request[port][tag]] = cyc;
     o_nresp[i]++;
     count_responses++;
-    if (o_first_resp[i] < 0)
+    if (o_first_resp[i] < 0) begin
       o_first_resp[i] = cyc;
+      if (id == vrf_hook_id)
+        for (int p = 0; p < 2; p++)
+          vrf_release_cyc[p] = cyc + vrf_hook_length[p];
+    end
     o_last_resp[i] = cyc;
+    note_late_return(port, id);
     if (ret_fault[port]) begin
       o_faulted[i][k] = 1;
       count_faults++;
@@ -691,6 +796,13 @@ module vlsu_tb;
           o_clear_cyc[i][o_nclear[i]] = cyc;
           o_clear_point[i][o_nclear[i]] = point;
           o_nclear[i]++;
+          note_clear(id, point);
+          if (id == fault_hook_id)
+            for (int p = 0; p < 2; p++)
+              if (fault_hook_delay[p] >= 0) begin
+                req_budget[p] = -1;
+                req_release_cyc[p] = cyc + fault_hook_delay[p];
+              end
         end
       end
     end
@@ -702,6 +814,9 @@ module vlsu_tb;
     int id;
     int i;
     int r;
+    // Registers are freed at completion and given to new loads at once
+    if (!pdst_busy[vrf_pdst[port]])
+      fail($sformatf("VRF port %0d wrote pdst %0d, which no load in flight holds (freed when its load completed)", port, vrf_pdst[port]));
     forever begin
       if (vrf_q[port].size() == 0)
         fail($sformatf("unexpected VRF write on port %0d: pdst %0d", port, vrf_pdst[port]));
@@ -801,8 +916,10 @@ module vlsu_tb;
     if (rob_ffr != expected_ffr)
       fail($sformatf("op %0d (rob %0d) completed with ffr %h, expected %h", id, rob_id, rob_ffr, expected_ffr));
     if (o_status[i] == STATUS_OK && is_load(o_op[i])) begin
-      if (o_written[i] != 4'((1 << registers(o_op[i])) - 1))
-        fail($sformatf("op %0d (rob %0d) completed before its VRF writes (written %b)", id, rob_id, o_written[i]));
+      // A load completes in the cycle of its last VRF write transfer or later
+      if (o_written[i] != 4'((1 << registers(o_op[i])) - 1) || o_last_write[i] > cyc)
+        fail($sformatf("op %0d (rob %0d) completed ok before its last VRF write transfer (written %b of %0d registers, last write cycle %0d)",
+                       id, rob_id, o_written[i], registers(o_op[i]), o_last_write[i]));
     end else if (o_nreq[i] > 0 && o_last_resp[i] >= cyc)
       fail($sformatf("op %0d (rob %0d) completed in the cycle of its last response", id, rob_id));
     for (int p = 0; p < 2; p++)
@@ -832,7 +949,38 @@ module vlsu_tb;
   logic [6:0]  vrf_last_pdst [2];
   logic [255:0] vrf_last_data [2];
 
+  // A waiting request carries only its own op's bytes, and loses only those
+  // that a clear of its own op removed; checked in every cycle it is offered
+  function automatic void check_offered_mask(int port);
+    int code;
+    int id;
+    int i;
+    int x;
+    int settled_point;
+    int any_point;
+    request_t request;
+    if (!req_valid[port] || req_q[port].size() == 0)
+      return;
+    code = req_q[port][0];
+    id = code >> 2;
+    x = code & 3;
+    i = ring(id);
+    request = o_req[i][x];
+    if (req_line[port] != request.line)
+      return;
+    if (!req_ready[port] && o_wait_first[i] < 0)
+      o_wait_first[i] = cyc;
+    if ((req_mask[port] & ~request.mask) != 0)
+      fail($sformatf("l1d_req%0d_mask %h of op %0d (rob %0d) offers bytes outside its line mask %h", port, req_mask[port], id, o_op[i].rob_id, request.mask));
+    clear_points(i, settled_point, any_point);
+    for (int b = 0; b < 64; b++)
+      if (request.mask[b] && !req_mask[port][b] && byte_offset(o_op[i], int'(request.index), b) < any_point)
+        fail($sformatf("l1d_req%0d_mask %h of op %0d (rob %0d) lost byte %0d (image offset %0d), which no clear of that op removed; expected %h",
+                       port, req_mask[port], id, o_op[i].rob_id, b, byte_offset(o_op[i], int'(request.index), b), request.mask));
+  endfunction
+
   function automatic void check_request_port(int port);
+    check_offered_mask(port);
     if (req_wait[port]) begin
       if (!req_valid[port])
         fail($sformatf("l1d_req%0d_valid fell before the transfer", port));
@@ -919,12 +1067,18 @@ module vlsu_tb;
     int pick;
     for (int p = 0; p < 2; p++) begin
       pick = -1;
-      for (int e = 0; e < pend_due[p].size(); e++) begin
-        if (pend_due[p][e] <= cyc + 1) begin
-          if (pick < 0 || (!out_of_order && pend_due[p][e] < pend_due[p][pick]))
-            pick = e;
-          else if (out_of_order && chance(40))
-            pick = e;
+      // In request order, each response no earlier than its due cycle
+      if (fifo_returns) begin
+        if (pend_due[p].size() > 0 && pend_due[p][0] <= cyc + 1)
+          pick = 0;
+      end else begin
+        for (int e = 0; e < pend_due[p].size(); e++) begin
+          if (pend_due[p][e] <= cyc + 1) begin
+            if (pick < 0 || (!out_of_order && pend_due[p][e] < pend_due[p][pick]))
+              pick = e;
+            else if (out_of_order && chance(40))
+              pick = e;
+          end
         end
       end
       if (pick >= 0) begin
@@ -992,8 +1146,8 @@ module vlsu_tb;
 
   function automatic void drive_readies();
     for (int p = 0; p < 2; p++) begin
-      req_ready[p] <= !req_stall[p] && chance(req_ready_pct[p]);
-      vrf_ready[p] <= chance(vrf_ready_pct[p]);
+      req_ready[p] <= !req_stall[p] && req_budget[p] != 0 && cyc + 1 >= req_release_cyc[p] && chance(req_ready_pct[p]);
+      vrf_ready[p] <= cyc + 1 >= vrf_release_cyc[p] && chance(vrf_ready_pct[p]);
     end
     scan_in <= 9'(random_word());
   endfunction
@@ -2028,13 +2182,475 @@ module vlsu_tb;
     drain();
   endtask
 
+  // CORNER CASES
+
+  // A late line of the head op: two-line four-register loads back to back,
+  // the first one's lines return late and the L1D keeps order, so the lines
+  // of the others follow one per cycle while older registers wait for the
+  // write ports; nothing may be lost
+  task automatic late_return_case(int late, int vrf, int count);
+    directed_t d;
+    int first;
+    first = next_id;
+    for (int n = 0; n < count; n++) begin
+      d = make_op(KIND_LOAD, 48'h0000_6900_0000 + 48'(((late * 8 + vrf) * 8 + n) * 128), 32'hFFFF_FFFF, random_range(0, 3), 3, 0);
+      if (n == 0)
+        d.latency = {16'd0, 16'(4 + late), 16'(4 + late)};
+      directed_q.push_back(d);
+    end
+
+    // VRF ports low from the first op's first response, both or port 0 alone
+    vrf_hook_id = vrf == 0 ? -1 : first;
+    vrf_hook_length[0] = vrf == 0 ? 0 : 4 + vrf;
+    vrf_hook_length[1] = vrf >= 4 ? 0 : vrf_hook_length[0];
+    drain();
+    vrf_hook_id = -1;
+  endtask
+
+  task automatic test_late_returns();
+    int hits;
+    fixed_latency = 4;
+    out_of_order = 0;
+    fault_pct = 0;
+    fifo_returns = 1;
+
+    // +random_only leaves the directed cases out, to see what the random part finds alone
+    if (!$test$plusargs("random_only")) begin
+      for (int late = 1; late <= 8; late++)
+        for (int vrf = 0; vrf < 6; vrf++)
+          for (int count = 5; count <= 7; count += 2)
+            late_return_case(late, vrf, count);
+      $display("late returns: %0d directed", late_hits);
+      if (late_hits == 0)
+        fail("bench: no directed late return reached the head op with two older loads writing");
+    end
+
+    // The same from random in-order latency and VRF ready
+    hits = late_hits;
+    fixed_latency = 0;
+    latency_min = 1;
+    latency_max = 12;
+    vrf_ready_pct[0] = random_range(50, 90);
+    vrf_ready_pct[1] = random_range(50, 90);
+    run_ops(GEN_LATE, 800, 0);
+    drain();
+    $display("late returns: %0d from random latency and VRF ready", late_hits - hits);
+    if (late_hits == hits)
+      fail("bench: random latency and VRF ready never reached a late return of the head op");
+    fifo_returns = 0;
+    vrf_ready_pct = '{100, 100};
+  endtask
+
+  // A load whose lines have returned waits for a VRF port: it completes in
+  // the cycle of its last write transfer or later, and its registers are
+  // not freed before
+  task automatic test_vrf_hold();
+    directed_t d;
+    int id;
+    int length;
+    int reached;
+    fixed_latency = 4;
+    out_of_order = 0;
+    fault_pct = 0;
+    reached = 0;
+    for (int nreg = 0; nreg < 4; nreg++)
+      for (int mode = 0; mode < 3; mode++)
+        for (int hold = 0; hold < 3; hold++) begin
+          length = hold == 0 ? 8 : hold == 1 ? 20 : 60;
+          id = next_id;
+          d = make_op(KIND_LOAD, 48'h0000_4A00_0000 + 48'(((nreg * 4 + mode) * 4 + hold) * 256 + random_range(0, 63)), 32'hFFFF_FFFF, random_range(0, 3), nreg, 0);
+          directed_q.push_back(d);
+
+          // A load behind it, and a load that faults while the ports are held
+          d = make_op(KIND_LOAD, 48'h0000_4B00_0000 + 48'(((nreg * 4 + mode) * 4 + hold) * 256), random_pred(0), 0, random_range(0, 3), 0);
+          directed_q.push_back(d);
+          d = make_op(KIND_LOAD, 48'h0000_4B00_0080 + 48'(((nreg * 4 + mode) * 4 + hold) * 256), 32'hFFFF_FFFF, 1, 1, 0);
+          d.fault = {2'd3, 2'd3, 2'd3};
+          directed_q.push_back(d);
+
+          // Both ports, port 0 or port 1 low from the first response
+          vrf_hook_id = id;
+          vrf_hook_length[0] = mode != 2 ? length : 0;
+          vrf_hook_length[1] = mode != 1 ? length : 0;
+          drain();
+          vrf_hook_id = -1;
+          if (o_last_write[ring(id)] >= o_last_resp[ring(id)] + 8)
+            reached++;
+        end
+    $display("VRF hold: %0d of 36 loads waited for a port after their last response", reached);
+    if (reached < 30)
+      fail($sformatf("bench: only %0d of 36 loads waited for a VRF port", reached));
+
+    // Random traffic against slow VRF ports
+    fixed_latency = 0;
+    out_of_order = 1;
+    latency_min = 1;
+    latency_max = 20;
+    fault_pct = 5;
+    vrf_ready_pct[0] = random_range(15, 35);
+    vrf_ready_pct[1] = random_range(15, 35);
+    run_ops(GEN_MIX, 300, 0);
+    drain();
+    vrf_ready_pct = '{100, 100};
+    fault_pct = 0;
+  endtask
+
+  // Both resets at once, as at power-up
+  task automatic both_resets();
+    drain();
+    chicken_quiet = 1;
+    core_reset_start();
+    @(negedge pclk);
+    presetn = 0;
+    chicken_reg = 0;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1;
+    clocks(4);
+    core_reset_end();
+    wait_chicken();
+  endtask
+
+  // Ops that show the copy: a first-fault store and a first-fault
+  // two-register load are legal only with NO_FF, and SERIAL holds the
+  // request of a load until a slow older load has completed
+  task automatic chicken_ops(string when);
+    directed_t d;
+    int first;
+    bit overlapped;
+    fixed_latency = 4;
+    out_of_order = 0;
+    fault_pct = 0;
+    first = next_id;
+    directed_q.push_back(make_op(KIND_STORE, 48'h0000_4C00_0010, 32'hFFFF_FFFF, 0, 0, 1));
+    directed_q.push_back(make_op(KIND_LOAD, 48'h0000_4C00_0110, 32'hFFFF_FFFF, 2, 1, 1));
+    d = make_op(KIND_LOAD, 48'h0000_4C00_0200, 32'hFFFF_FFFF, 0, 0, 0);
+    d.latency = {16'd0, 16'd0, 16'd40};
+    directed_q.push_back(d);
+    directed_q.push_back(make_op(KIND_LOAD, 48'h0000_4C00_0300, 32'hFFFF_FFFF, 0, 0, 0));
+    drain();
+    for (int y = first; y < first + 4; y++)
+      if (o_no_ff[ring(y)] != chicken_copy[0] || o_serial[ring(y)] != chicken_copy[1] || o_open[ring(y)])
+        fail("bench: a chicken probe op was accepted while the copy could change");
+    overlapped = o_first_req[ring(first + 3)] <= o_done_cyc[ring(first + 2)];
+    if (!chicken_copy[1] && !overlapped)
+      fail($sformatf("%s: a load waited for the older load to complete, as under SERIAL, but the copy should be %0d", when, chicken_copy));
+    if (chicken_copy[1] && overlapped)
+      fail($sformatf("%s: SERIAL is set in the copy and a load sent its request before the older load completed", when));
+  endtask
+
+  task automatic chicken_probe(string when);
+    apb_expect(0, CHICKEN, 0, 0, {30'h0, chicken_reg}, 0);
+    chicken_ops(when);
+  endtask
+
+  // Each reset alone after an odd and an even number of CHICKEN writes
+  task automatic test_chicken_reset();
+    logic [1:0] value;
+    string reset_name [2] = '{"core", "APB"};
+    for (int kind = 0; kind < 2; kind++)
+      for (int writes = 1; writes <= 4; writes++) begin
+        value = 2'((writes + kind) % 3 + 1);
+        $display("chicken reset: %s reset alone after %0d writes, the last of %0d, from cycle %0d", reset_name[kind], writes, value, cyc);
+        both_resets();
+        for (int n = 1; n <= writes; n++)
+          write_chicken(n == writes ? 32'(value) : 32'(value ^ 2'(n)));
+        wait_chicken();
+        chicken_probe($sformatf("%0d writes of %0d", writes, value));
+        if (kind == 0) begin
+          // Core reset alone: the register stays and is sent to the copy again
+          core_reset_start();
+          clocks(random_range(3, 20));
+          apb_expect(0, CHICKEN, 0, 0, {30'h0, chicken_reg}, 0);
+          core_reset_end();
+          wait_chicken();
+          chicken_probe($sformatf("core reset after %0d writes of %0d", writes, value));
+        end else begin
+          // APB reset alone: the core keeps its copy during the reset, then takes the zero
+          @(negedge pclk);
+          presetn = 0;
+          chicken_reg = 0;
+          repeat (6) @(posedge pclk);
+          chicken_ops($sformatf("during an APB reset after %0d writes of %0d", writes, value));
+          chicken_quiet = 1;
+          @(negedge pclk);
+          presetn = 1;
+          chicken_hold = 1;
+          chicken_copy = 0;
+          chicken_until = $realtime + 125.0 + 8.0 * period_ns;
+          chicken_hold = 0;
+          chicken_quiet = 0;
+          wait_chicken();
+          chicken_probe($sformatf("APB reset after %0d writes of %0d", writes, value));
+        end
+      end
+  endtask
+
+  // A first-fault load (esize, line offset) whose lower line waits on its
+  // port while the upper line faults beyond the first active element. Kind
+  // of the op behind it: 0 a load on the upper port, 1 a first-fault load
+  // there, 2 a store there, 3 a load on both ports. With older set, a load
+  // before it waits on the lower port, so the lower line waits behind it.
+  // Ready rises delay cycles after the fault on each port.
+  int ff_case_count = 0;
+
+  task automatic ff_clear_case(int esize, int offset, int other, int delay_low, int delay_high, bit older, output bit waited, output bit cut);
+    directed_t d;
+    int a;
+    int b;
+    int low;
+    int high;
+    int t;
+    int point;
+    logic [47:0] base;
+    low = ff_case_count % 2;
+    high = 1 - low;
+    base = 48'h0000_4E00_0000 + 48'(ff_case_count * 1024 + low * 64);
+    ff_case_count++;
+    fixed_latency = 3;
+    out_of_order = 0;
+    fault_pct = 0;
+    req_budget[low] = 0;
+    req_budget[high] = 1;
+    if (older) begin
+      // Bytes 32 to 63 of its line, where the clear of the next op lies
+      d = make_op(KIND_LOAD, base + 48'h220, 32'hFFFF_FFFF, 0, 0, 0);
+      directed_q.push_back(d);
+    end
+    a = next_id + directed_q.size();
+    b = a + 1;
+    d = make_op(KIND_LOAD, base + 48'(offset), 32'hFFFF_FFFF, esize, 0, 1);
+    d.fault = {2'd2, 2'd3, 2'd2};
+    d.latency = {16'd0, 16'd1, 16'd2};
+    directed_q.push_back(d);
+    case (other)
+      0: d = make_op(KIND_LOAD, base + 48'h140, 32'hFFFF_FFFF, esize, 0, 0);
+      1: d = make_op(KIND_LOAD, base + 48'h140, 32'hFFFF_FFFF, esize, 0, 1);
+      2: d = make_op(KIND_STORE, base + 48'h140, 32'hFFFF_FFFF, esize, 0, 0);
+      default: d = make_op(KIND_LOAD, base + 48'h120, 32'hFFFF_FFFF, esize, 1, 0);
+    endcase
+    d.fault = {2'd2, 2'd2, 2'd2};
+    directed_q.push_back(d);
+    fault_hook_id = a;
+    fault_hook_delay[low] = delay_low;
+    fault_hook_delay[high] = delay_high;
+
+    // Without the clear (a rule that holds the upper line back), open the ports after a while
+    t = cyc;
+    while (cyc < t + 60 && !(next_id > a && o_nclear[ring(a)] > 0))
+      @(posedge clk);
+    if (!(next_id > a && o_nclear[ring(a)] > 0)) begin
+      req_budget = '{-1, -1};
+      req_release_cyc = '{0, 0};
+    end
+    drain();
+    fault_hook_id = -1;
+    fault_hook_delay = '{-1, -1};
+    req_budget = '{-1, -1};
+    req_release_cyc = '{0, 0};
+
+    // Reached: another op's request waited at the fault, the lower line left two cycles after it or later and lost bytes
+    waited = 0;
+    cut = 0;
+    if (o_nclear[ring(a)] > 0) begin
+      t = o_clear_cyc[ring(a)][0];
+      point = o_clear_point[ring(a)][0];
+      waited = o_wait_first[ring(b)] >= 0 && o_wait_first[ring(b)] <= t && o_xfer_cyc[ring(b)][o_nreq[ring(b)] - 1] > t;
+      if (older)
+        waited |= o_wait_first[ring(a - 1)] >= 0 && o_wait_first[ring(a - 1)] <= t && o_xfer_cyc[ring(a - 1)][0] > t;
+      if (o_xfer_cyc[ring(a)][0] >= t + 2)
+        for (int x = 0; x < 64; x++)
+          if (o_req[ring(a)][0].mask[x] && byte_offset(o_op[ring(a)], 0, x) >= point)
+            cut = 1;
+    end
+  endtask
+
+  task automatic test_ff_clear();
+    bit waited;
+    bit cut;
+    int waits;
+    int cuts;
+    int cases;
+    int offset;
+    waits = 0;
+    cuts = 0;
+    cases = 0;
+    for (int esize = 1; esize < 4; esize++)
+      for (int other = 0; other < 4; other++)
+        for (int delay = 0; delay < 5; delay++)
+          for (int older = 0; older < 2; older++) begin
+            // The case's geometry for 8-byte elements, else an element that crosses the line
+            offset = esize == 3 ? (delay % 2 == 0 ? 36 : 44) : 64 - 4 * (1 << esize) - (1 << (esize - 1)) * (1 - delay % 2);
+            ff_clear_case(esize, offset, other, delay, 4 - delay, older != 0, waited, cut);
+            cases++;
+            if (waited)
+              waits++;
+            if (cut)
+              cuts++;
+          end
+    $display("first-fault clears: %0d cases, %0d with the other op's request waiting at the fault, %0d with the lower line cut after it waited",
+             cases, waits, cuts);
+    $display("first-fault clears: %0d while another op's request waited, %0d while the op's own request waited", clear_other_hits, clear_own_hits);
+    if (waits < cases / 4 || cuts < cases / 4)
+      fail("bench: too few first-fault clear cases reached the waiting requests");
+
+    // Random first-fault traffic on slow request ports
+    fixed_latency = 0;
+    latency_min = 1;
+    latency_max = 12;
+    out_of_order = 1;
+    fault_pct = 20;
+    req_ready_pct = '{35, 35};
+    run_ops(GEN_FIRST_FAULT, 500, 0);
+    drain();
+    req_ready_pct = '{100, 100};
+    fault_pct = 0;
+  endtask
+
+  // Lines and ops with no active byte
+  task automatic test_empty();
+    directed_t d;
+    int id;
+    int empty_lines;
+    int empty_ops;
+    fixed_latency = 5;
+    out_of_order = 0;
+    fault_pct = 0;
+
+    // A loop tail from byte 48 of a page's last line: the line in the next
+    // page has an empty mask and would fault; then the first line empty
+    for (int esize = 0; esize < 4; esize++)
+      for (int ff = 0; ff < 2; ff++) begin
+        d = make_op(KIND_LOAD, 48'h0000_5800_0FF0 + 48'((esize * 2 + ff) * 4096), 32'h0000_FFFF, esize, 0, ff[0]);
+        d.fault = {2'd2, 2'd3, 2'd2};
+        directed_q.push_back(d);
+        d = make_op(KIND_LOAD, 48'h0000_5900_0FF0 + 48'((esize * 2 + ff) * 4096), 32'hFFFF_0000, esize, 0, ff[0]);
+        d.fault = {2'd2, 2'd2, 2'd3};
+        directed_q.push_back(d);
+        d = make_op(KIND_STORE, 48'h0000_5A00_0FF0 + 48'((esize * 2 + ff) * 4096), ff ? 32'hFFFF_0000 : 32'h0000_FFFF, esize, 0, 0);
+        d.fault = ff ? {2'd2, 2'd2, 2'd3} : {2'd2, 2'd3, 2'd2};
+        directed_q.push_back(d);
+      end
+
+    // Three-line images with the first, the last or both end lines empty
+    for (int kind = 0; kind < 2; kind++) begin
+      d = make_op(kind, 48'h0000_5B00_0030, 32'h000F_FFFF, 0, 3, 0);
+      d.fault = {2'd3, 2'd2, 2'd2};
+      directed_q.push_back(d);
+      d = make_op(kind, 48'h0000_5B00_0130, 32'hFFFF_FFF0, 0, 3, 0);
+      d.fault = {2'd2, 2'd2, 2'd3};
+      directed_q.push_back(d);
+      d = make_op(kind, 48'h0000_5B00_0230, 32'h000F_FFF0, 0, 3, 0);
+      d.fault = {2'd3, 2'd2, 2'd3};
+      directed_q.push_back(d);
+    end
+    drain();
+
+    // No active byte, behind a slow load, back to back and between loads
+    for (int pass = 0; pass < 2; pass++) begin
+      d = make_op(KIND_LOAD, 48'h0000_5C00_0000 + 48'(pass * 4096), 32'hFFFF_FFFF, 0, 3, 0);
+      d.latency = {16'd40, 16'd40, 16'd40};
+      directed_q.push_back(d);
+      for (int nreg = 0; nreg < 4; nreg++)
+        for (int esize = 0; esize < 4; esize++) begin
+          d = make_op(KIND_LOAD, random_addr(esize, 0), random_word(), esize, nreg, nreg == 0 && esize % 2 == pass);
+          for (int i = 0; i < 32; i += 1 << esize)
+            d.op.pred[i] = 1'b0;
+          d.fault = {2'd3, 2'd3, 2'd3};
+          directed_q.push_back(d);
+          if (esize == 2) begin
+            d.op.kind = 2'(KIND_STORE);
+            d.op.ff = 0;
+            directed_q.push_back(d);
+          end
+          if (esize == 3 && pass == 1)
+            directed_q.push_back(make_op(KIND_LOAD, random_addr(0, 0), 32'hFFFF_FFFF, 0, nreg, 0));
+        end
+      drain();
+    end
+
+    // VRF ports held: the zero writes wait, and so does completion
+    id = next_id;
+    d = make_op(KIND_LOAD, 48'h0000_5D00_0000, 32'hFFFF_FFFF, 0, 1, 0);
+    directed_q.push_back(d);
+    for (int nreg = 0; nreg < 4; nreg++)
+      directed_q.push_back(make_op(KIND_LOAD, 48'h0000_5D00_1000, 32'h0, 0, nreg, nreg == 0));
+    vrf_hook_id = id;
+    vrf_hook_length = '{40, 40};
+    drain();
+    vrf_hook_id = -1;
+    for (int y = id + 1; y < id + 5; y++)
+      if (o_done_cyc[ring(y)] < o_first_resp[ring(id)] + 40)
+        fail($sformatf("bench: load %0d with no active byte completed in cycle %0d while the VRF ports were held", y, o_done_cyc[ring(y)]));
+
+    // As the first op after a core reset
+    core_reset_start();
+    clocks(6);
+    directed_q.push_front(make_op(KIND_LOAD, 48'h0000_5E00_0000, 32'h0, 1, 3, 0));
+    core_reset_end();
+    drain();
+    wait_chicken();
+
+    // Random traffic with many empty ops and lines
+    fixed_latency = 0;
+    latency_min = 1;
+    latency_max = 20;
+    out_of_order = 1;
+    fault_pct = 8;
+    req_ready_pct[0] = random_range(60, 90);
+    req_ready_pct[1] = random_range(60, 90);
+    vrf_ready_pct[0] = random_range(50, 90);
+    vrf_ready_pct[1] = random_range(50, 90);
+    id = next_id;
+    run_ops(GEN_EMPTY, 600, 0);
+    drain();
+    empty_lines = 0;
+    empty_ops = 0;
+    for (int y = id; y < next_id; y++)
+      if (!illegal(o_op[ring(y)], o_no_ff[ring(y)])) begin
+        if (!any_active(o_op[ring(y)]))
+          empty_ops++;
+        else if (o_nreq[ring(y)] < line_count(o_op[ring(y)]))
+          empty_lines++;
+      end
+    $display("empty: %0d random ops with no active byte, %0d with an empty line", empty_ops, empty_lines);
+    if (empty_ops < 50 || empty_lines < 50)
+      fail("bench: too few random ops with no active byte or with an empty line");
+    req_ready_pct = '{100, 100};
+    vrf_ready_pct = '{100, 100};
+    fault_pct = 0;
+  endtask
+
   logic [11:0] unmapped [8] = '{12'h00C, 12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC, 12'h002, 12'h011};
 
   // MAIN
 
+  int part_start;
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "align": test_align();
+      "store": test_store();
+      "first_fault": test_first_fault();
+      "random": test_random();
+      "miss": test_miss();
+      "reset": test_reset();
+      "apb": test_apb();
+      "slots": test_slots();
+      "late_returns": test_late_returns();
+      "vrf_hold": test_vrf_hold();
+      "chicken_reset": test_chicken_reset();
+      "ff_clear": test_ff_clear();
+      "empty": test_empty();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    test_part = test_name;
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
     for (int s = 0; s < 32; s++)
@@ -2058,18 +2674,15 @@ module vlsu_tb;
       fail($sformatf("CONFIG read %h pslverr %0d waits %0d: REGS_PER_PASS must be 2 to 4", apb_read_data, apb_error, apb_waits));
     apb_expect(0, VERSION, 0, 0, 32'h0000_00A0, 0);
 
-    case (test_name)
-      "workload": test_workload();
-      "align": test_align();
-      "store": test_store();
-      "first_fault": test_first_fault();
-      "random": test_random();
-      "miss": test_miss();
-      "reset": test_reset();
-      "apb": test_apb();
-      "slots": test_slots();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Several tests run one after the other when their names are separated by commas
+    part_start = 0;
+    for (int c = 0; c <= test_name.len(); c++)
+      if (c == test_name.len() || test_name[c] == ",") begin
+        test_part = test_name.substr(part_start, c - 1);
+        part_start = c + 1;
+        $display("test %s starts in cycle %0d", test_part, cyc);
+        run_test(test_part);
+      end
 
     drain();
     check_counters();
