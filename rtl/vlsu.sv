@@ -320,9 +320,7 @@ module vlsu #(
   logic [4:0]  head_slot;
   logic [10:0] head_outcome;
   logic [6:0]  head_offset;
-  logic        head_done;
-  logic [3:0]  head_issued;
-  logic [3:0]  head_returned;
+  logic        head_ready;
   logic [3:0]  head_in_bank;
   logic [3:0]  head_fault;
   logic        head_failed;
@@ -370,9 +368,7 @@ module vlsu #(
     .head_slot     (head_slot),
     .head_outcome  (head_outcome),
     .head_offset   (head_offset),
-    .head_done     (head_done),
-    .head_issued   (head_issued),
-    .head_returned (head_returned),
+    .head_ready    (head_ready),
     .head_in_bank  (head_in_bank),
     .head_fault    (head_fault),
     .head_failed   (head_failed),
@@ -416,9 +412,7 @@ module vlsu #(
     .head_slot      (head_slot),
     .head_outcome   (head_outcome),
     .head_offset    (head_offset),
-    .head_done      (head_done),
-    .head_issued    (head_issued),
-    .head_returned  (head_returned),
+    .head_ready     (head_ready),
     .head_in_bank   (head_in_bank),
     .head_fault     (head_fault),
     .head_failed    (head_failed),

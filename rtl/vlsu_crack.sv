@@ -12,7 +12,7 @@ module vlsu_crack (
   output logic        load,
   output logic        effective_ff,
   output logic        near_port,        // port of lines 0 and 2
-  output logic [41:0] line_address [3],
+  output logic [41:0] line_address,     // line 0; the others follow it
   output logic [63:0] line_mask [3],
   output logic [5:0]  line_offset,      // start address modulo 64
   output logic        line1_holds_first,
@@ -124,11 +124,9 @@ module vlsu_crack (
     end
   end
 
-  // LINE ADDRESSES
+  // LINE ADDRESS
 
-  assign line_address[0] = address[47:6];
-  assign line_address[1] = address[47:6] + 42'd1;
-  assign line_address[2] = address[47:6] + 42'd2;
+  assign line_address = address[47:6];
 
   // FIRST-FAULT JUDGEMENT
   // A first-fault load has one register, so image offsets are vector bytes

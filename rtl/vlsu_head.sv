@@ -9,9 +9,7 @@ module vlsu_head (
   output logic [4:0]  head_slot,
   input  logic [10:0] head_outcome,
   input  logic [6:0]  head_offset,
-  input  logic        head_done,
-  input  logic [3:0]  head_issued,
-  input  logic [3:0]  head_returned,
+  input  logic        head_ready,       // issue done, every line back, none in a bank
   input  logic [3:0]  head_in_bank,
   input  logic [3:0]  head_fault,
   input  logic        head_failed,
@@ -81,15 +79,19 @@ module vlsu_head (
     .found(head_found)
   );
 
-  vlsu_find_load u_find_after_head (
-    .from (head + 6'd1),
+  vlsu_find_load #(
+    .AFTER(1'b1)
+  ) u_find_after_head (
+    .from (head),
     .tail (tail),
     .loads(loads),
     .found(after_head)
   );
 
-  vlsu_find_load u_find_after_next (
-    .from (next + 6'd1),
+  vlsu_find_load #(
+    .AFTER(1'b1)
+  ) u_find_after_next (
+    .from (next),
     .tail (tail),
     .loads(loads),
     .found(after_next)
@@ -106,12 +108,15 @@ module vlsu_head (
     .clear_point(clear_point)
   );
 
-  assign writes = status == 2'd0;
+  // The faults that decide a load are the ones that settle its status, so
+  // the head writes registers exactly when it has not failed.
+
+  assign writes = !head_failed;
+
   // A load that a fault has decided leaves at once: its lines are dropped
   // and it waits for its other responses at completion.
 
-  assign complete = head_valid && read_data_valid == 2'b00 && (head_failed || (window_slot == head_slot && head_done
-                 && head_issued == head_returned && head_in_bank == 4'd0));
+  assign complete = head_valid && read_data_valid == 2'b00 && (head_failed || (window_slot == head_slot && head_ready));
   assign drop = advance && head_failed;
   assign advance = complete && (!writes || rotate_accept);
   assign rotate_load = advance && writes;
@@ -203,5 +208,6 @@ module vlsu_head (
   // CHECKS
 
   read_in_flight : assert property (@(posedge clk) disable iff (rst) read_data_valid == 2'b00 || !advance);
+  writes_settled : assert property (@(posedge clk) disable iff (rst) !head_valid || writes == (status == 2'd0));
 
 endmodule

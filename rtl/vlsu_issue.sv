@@ -71,7 +71,7 @@ module vlsu_issue #(
   logic        crack_load;
   logic        crack_ff;
   logic        crack_near_port;
-  logic [41:0] crack_line_address [3];
+  logic [41:0] crack_line_address;
   logic [63:0] crack_line_mask [3];
   logic [5:0]  crack_offset;
   logic        crack_line1_holds_first;
@@ -110,10 +110,9 @@ module vlsu_issue #(
   logic [1:0]  register_count;
   logic        near_port;
   logic        line1_holds_first;
-  logic [41:0] line_address [3];
+  logic [41:0] line_address;
   logic [63:0] line_mask [3];
   logic [63:0] line0_kill;
-  logic [2:0]  exists;
   logic [2:0]  pushed;
   logic        load_op;
   logic        finish;
@@ -138,8 +137,8 @@ module vlsu_issue #(
     register_count <= op_count;
     near_port <= crack_near_port;
     line1_holds_first <= crack_line1_holds_first;
+    line_address <= crack_line_address;
     for (int line = 0; line < 3; line++) begin
-      line_address[line] <= crack_line_address[line];
       line_mask[line] <= crack_line_mask[line];
     end
     line0_kill <= crack_line0_kill;
@@ -168,6 +167,7 @@ module vlsu_issue #(
 
   // LINES TO SEND
 
+  logic [2:0] exists;
   logic [2:0] remaining;
   logic       near_line0;
   logic       near_line2;
@@ -183,11 +183,11 @@ module vlsu_issue #(
   logic [1:0] pace_wait;
   logic       paced;
 
-  always_ff @(posedge crack_clk) begin
-    exists[0] <= crack_line_mask[0] != 64'd0;
-    exists[1] <= crack_line_mask[1] != 64'd0;
-    exists[2] <= crack_line_mask[2] != 64'd0;
-  end
+  // A line with an empty mask is not requested.
+
+  assign exists[0] = line_mask[0] != 64'd0;
+  assign exists[1] = line_mask[1] != 64'd0;
+  assign exists[2] = line_mask[2] != 64'd0;
 
   assign remaining = exists & ~pushed;
   assign near_space = port_count[near_port] <= 2'd1;
@@ -303,19 +303,24 @@ module vlsu_issue #(
   // Request layout: line address, mask, upper, slot, store, line 0 of a
   // first-fault op.
 
+  logic [41:0]  line1_address;
+  logic [41:0]  line2_address;
   logic [113:0] near_request;
   logic [113:0] far_request;
 
+  assign line1_address = line_address + 42'd1;
+  assign line2_address = line_address + 42'd2;
+
   always_comb begin
     if (remaining[0]) begin
-      near_request = {first_fault, store, slot, 1'b0, line_mask[0] & ffr_keep, line_address[0]};
+      near_request = {first_fault, store, slot, 1'b0, line_mask[0] & ffr_keep, line_address};
     end
     else begin
-      near_request = {1'b0, store, slot, 1'b1, line_mask[2], line_address[2]};
+      near_request = {1'b0, store, slot, 1'b1, line_mask[2], line2_address};
     end
   end
 
-  assign far_request = {1'b0, store, slot, 1'b0, line_mask[1], line_address[1]};
+  assign far_request = {1'b0, store, slot, 1'b0, line_mask[1], line1_address};
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     assign push[port] = port[0] == near_port ? near_take : far_take;

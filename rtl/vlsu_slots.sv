@@ -38,9 +38,7 @@ module vlsu_slots (
   input  logic [4:0]            head_slot,
   output logic [10:0]           head_outcome,
   output logic [6:0]            head_offset,
-  output logic                  head_done,
-  output logic [3:0]            head_issued,
-  output logic [3:0]            head_returned,
+  output logic                  head_ready,       // issue done, every line back, none in a bank
   output logic [3:0]            head_in_bank,
   output logic [3:0]            head_fault,
   output logic                  head_failed,
@@ -73,6 +71,8 @@ module vlsu_slots (
   logic [31:0]           done;
   logic [31:0]           failed;         // a fault already decides the op
   logic [31:0]           slot_in_bank;
+  logic [31:0]           answered;       // issue done, every response back
+  logic [31:0]           ready;          // and no line waits in a bank
 
   // FIXED FIELDS
 
@@ -146,6 +146,11 @@ module vlsu_slots (
 
     assign slot_in_bank[slot] = in_bank[slot] != 4'd0;
 
+    // Settled per slot, so that each lookup is one bit.
+
+    assign answered[slot] = done[slot] && issued[slot] == returned[slot];
+    assign ready[slot] = answered[slot] && !slot_in_bank[slot];
+
     // Every response answers one issued micro-op, once.
 
     logic [3:0] unissued;
@@ -163,9 +168,7 @@ module vlsu_slots (
 
   assign head_outcome = outcome[head_slot];
   assign head_offset = {outcome[head_slot][3], offset[head_slot]};
-  assign head_done = done[head_slot];
-  assign head_issued = issued[head_slot];
-  assign head_returned = returned[head_slot];
+  assign head_ready = ready[head_slot];
   assign head_in_bank = in_bank[head_slot];
   assign head_fault = fault[head_slot];
   assign head_failed = failed[head_slot];
@@ -175,7 +178,7 @@ module vlsu_slots (
   assign retire_count = count[retire_slot];
   assign retire_rob_id = rob_id[retire_slot];
   assign retire_fault = fault[retire_slot];
-  assign retire_answered = done[retire_slot] && issued[retire_slot] == returned[retire_slot];
+  assign retire_answered = answered[retire_slot];
   assign lookup_store[0] = outcome[lookup_slot[0]][0];
   assign lookup_store[1] = outcome[lookup_slot[1]][0];
   assign lookup_failed[0] = failed[lookup_slot[0]];
