@@ -152,10 +152,12 @@ Sizes
 REGS_PER_PASS is the parameter that the plan expected to move size most. It
 barely does. At 2 the crossbar register loses 528 flops, but every crossbar
 output then chooses between two register pairs, and after placement the two
-settings are 65 cells apart (67,794 at 4, 67,859 at 2). We keep 4, which comes
-nearest the planned size and gives the planned throughput. The flops are the
-main reason for the size: four 1,024-bit stages, two VRF skid registers and the
-result buffers' destination FIFOs.
+settings were 65 cells apart (67,794 at 4, 67,859 at 2, trial netlist). We keep
+4, which comes nearest the planned size and gives the planned throughput. The
+flops are the main reason for the size: four 1,024-bit stages, two VRF skid
+registers and the result buffers' destination FIFOs.
+
+Figures of the frozen RTL (see the README for its commit):
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +167,14 @@ result buffers' destination FIFOs.
      - figure
      - source
    * - cells, synthesis (macros included)
-     - 68,192
+     - 66,212
      - ``make synth``, REGS_PER_PASS = 4
    * - flip-flops
-     - 9,952
+     - 9,866
      - ``make synth``
    * - standard-cell area, synthesis
-     - 8,134 um2
-     - ``make synth``
-   * - cells, placed
-     - 67,794
-     - ``make place``
+     - 7,975 um2
+     - ``make floorplan`` (LEF outlines)
    * - fakeram7_64x256, 33.25 x 46.80 um
      - 6 x 1,556.1 um2
      - LEF
@@ -194,10 +193,27 @@ is fixed from 44% at RTL freeze. The core is sized as
 
   core area = cell area / 0.44 + 10,102.7 um2
 
-with an aspect of about 1.6:1, long edges north and south. The first synthesis
-gave 7,995 um2 of cells, so the core is 7,995 / 0.44 + 10,102.7 = 28,273 um2,
-212.6 x 133.1 um once rounded to whole sites and rows, inside a 4.32 um margin.
-It is derived again from the frozen netlist at RTL freeze.
+with an aspect of about 1.6:1, long edges north and south. The frozen netlist
+has 7,975 um2 of cells, so the core is 7,975 / 0.44 + 10,102.7 = 28,228 um2,
+212.52 x 132.83 um at 1.6:1. Rounded to whole sites (0.054 um) and rows
+(0.27 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - outline
+     - size
+     - area
+   * - core
+     - 212.544 x 132.84 um
+     - 28,234.3 um2
+   * - die (4.32 um margin)
+     - 221.184 x 141.48 um
+     - 31,293.1 um2
+
+Base utilization on this outline is 43.98%. The trial netlist (7,995 um2 at its
+first synthesis) had given 212.598 x 133.11 um.
 
 Floorplan
 ---------

@@ -8,12 +8,12 @@ file mkdir $build
 set_thread_count 8
 
 # OUTLINE
-# Core size in um, fixed at RTL freeze. The first synthesis of the full RTL
-# (REGS_PER_PASS 4) gave 7,995 um2 of standard cells by their LEF outlines.
-# Over 0.44 that is 18,170 um2, plus 10,103 um2 of macros, 28,273 um2 at
-# 1.6:1: 212.7 x 132.9, rounded to whole sites and rows.
-set core_width 212.598
-set core_height 133.11
+# Core size in um, fixed at RTL freeze. The frozen RTL synthesises to
+# 7,975 um2 of standard cells by their LEF outlines. Over 0.44 that is
+# 18,125 um2, plus 10,103 um2 of macros, 28,228 um2 at 1.6:1:
+# 212.52 x 132.83, rounded to whole sites and rows.
+set core_width 212.544
+set core_height 132.84
 set core_margin 4.32
 
 # LIBRARIES
