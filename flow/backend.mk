@@ -1,8 +1,9 @@
-.PHONY: scan-stitch cts route finish gds check-clock check-clock-cts test-check-clock
+.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock
 
 scan-stitch: $(BUILD_DIR)/6_1_stitch.odb
 cts: $(BUILD_DIR)/6_2_cts.odb
 route: $(BUILD_DIR)/6_4_route.odb
+eco: $(BUILD_DIR)/6_5_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -31,8 +32,13 @@ $(BUILD_DIR)/6_3_global_route.odb: $(BUILD_DIR)/6_2_cts.odb flow/corners.tcl flo
 $(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl
 	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=detail $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
 
+# Timing ECO on the routed database: extracted parasitics, setup and hold
+# repair, and a route of the touched nets
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_route.odb flow/eco.tcl constraints/vlsu.func.sdc
+	$(TIME) $(BUILD_DIR)/6_5_eco.time $(OPENROAD) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
+
 # Final database, DEF, netlist, parasitics and GDS
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_route.odb flow/finish.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl
 	$(TIME) $(BUILD_DIR)/6_final.time $(OPENROAD) -log $(BUILD_DIR)/6_final.log flow/finish.tcl
 
 # GDS through the flow's merge, with the cells' layouts as instances. The

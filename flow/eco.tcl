@@ -1,0 +1,73 @@
+source flow/corners.tcl
+
+# Timing ECO on the routed database: extracted parasitics, setup and hold
+# repair, and a route of only the nets that the repair touched.
+load_stage 6_4_route
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PARASITICS
+# The kit has one set of extraction rules, read for both corners.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_5_eco_before.spef
+
+set ::clock_tree_built 1
+read_constraints func
+read_spef -corner slow $build/6_5_eco_before.spef
+read_spef -corner fast $build/6_5_eco_before.spef
+report_corners routed
+
+# Each net by its pins and their cells' places and masters, so that the nets
+# that the repair changes can be found afterwards
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# REPAIR
+# The kit's delay cells are freed for hold, as in the earlier stages. The
+# hold margin is that of the earlier stages; setup repair follows hold, so
+# that no hold buffer is left on a path without setup slack.
+remove_fillers
+set before [net_signatures]
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_design
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement {200 50}
+
+# Wires of every net whose pins changed or whose cells moved go, and the
+# incremental route gives them new guides.
+set after [net_signatures]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets changed or added"
+global_route -end_incremental -allow_congestion
+
+# ROUTE
+detailed_route -output_drc $build/6_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+save_stage 6_5_eco
+cell_count
+exit
