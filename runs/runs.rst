@@ -77,7 +77,18 @@ The commit is the one whose files the run used.
      - not run
      - 74,526 cells
 
+   * - a0-06 clock levels; global route after repair routed afresh
+     - 0b15773 to c164b80
+     - taps; global route
+     - see record
+     - see record
+     - see record
+     - 72, then 0
+     - not run
+     - clk 252.6 to 322.7 ps (placement RC)
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
-`a0-03 clock tree and global route <a0-03-clock-route.rst>`_ and
-`a0-04 and a0-05 wider bank channels <a0-04-wider-channels.rst>`_.
+`a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
+`a0-04 and a0-05 wider bank channels <a0-04-wider-channels.rst>`_ and
+`a0-06 clock levels and the judged global route <a0-06-clock-levels.rst>`_.
