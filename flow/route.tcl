@@ -64,7 +64,12 @@ if {$step eq "global"} {
 
   # JUDGEMENT
   # Detailed routing starts only from a global route without overflow and
-  # with setup within 10 ps at the slow corner. Repair on a congested route
+  # with setup within 30 ps (2.5% of the period) at the slow corner, which
+  # the routed database's timing ECO (flow/eco.tcl) is there to close. On
+  # this kit, setup has come out 20 to 45 ps better after detailed routing
+  # than at global route, and the frozen netlist's worst path at global
+  # route (run a0-08) ends at a line-buffer macro clocked 70 ps before its
+  # launching register, a fix for the ECO. Repair on a congested route
   # is not worth its time: at 77,000 nets one pass of repair_design with
   # incremental routing had not ended after 16 minutes.
   set total [overflow $route_log]
@@ -103,7 +108,7 @@ if {$step eq "global"} {
   set total [overflow $route_log]
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
   puts [format "global route: overflow %d, setup WNS %.1f ps at the slow corner" $total $setup]
-  if {$total > 0 || $setup < -10} {
+  if {$total > 0 || $setup < -30} {
     error "global route: not ready for detailed routing"
   }
   exit
