@@ -87,8 +87,19 @@ The commit is the one whose files the run used.
      - not run
      - clk 252.6 to 322.7 ps (placement RC)
 
+   * - a0-07 first full pass, trial netlist
+     - 4523498
+     - detailed route, stopped after its first pass
+     - -4.0
+     - -4.1
+     - -8.4 (FF)
+     - 0
+     - 31,047 (first pass)
+     - 73,311 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
-`a0-04 and a0-05 wider bank channels <a0-04-wider-channels.rst>`_ and
-`a0-06 clock levels and the judged global route <a0-06-clock-levels.rst>`_.
+`a0-04 and a0-05 wider bank channels <a0-04-wider-channels.rst>`_,
+`a0-06 clock levels and the judged global route <a0-06-clock-levels.rst>`_ and
+`a0-07 first full pass <a0-07-first-pass.rst>`_.
