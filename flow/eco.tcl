@@ -4,7 +4,11 @@ source flow/corners.tcl
 # repair, and a route of only the nets that the repair touched.
 load_stage 6_4_route
 set block [ord::get_db_block]
+
+# The layers and adjustments of the global route (flow/route.tcl)
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # PARASITICS
 # The kit has one set of extraction rules, read for both corners.
