@@ -113,3 +113,22 @@ scheme = "qualified"
 from = ["u_apb.counter_count"]
 to = ["prdata"]
 reason = "counter snapshot, held from its load until the next request; prdata takes it once the synchronised acknowledge ends the wait"
+
+# NETLIST STRUCTURE
+# Ports that the interface specification gives fixed values or leaves
+# unused in revision a0.
+
+[[allow]]
+what = "constant_output"
+names = ["l1d_req0_tag[6]", "l1d_req0_tag[7]", "l1d_req1_tag[6]", "l1d_req1_tag[7]"]
+reason = "the request tag is {2'b00, slot, j}; its top two bits are zero in revision a0 (Interface specification, Cracking)"
+
+[[allow]]
+what = "unread_input"
+names = ["l1d_ret0_tag[6]", "l1d_ret0_tag[7]", "l1d_ret1_tag[6]", "l1d_ret1_tag[7]"]
+reason = "the L1D returns the tag it was given, whose top two bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the only writable register, CHICKEN, has two bits; the other write data bits are ignored (Interface specification, APB registers)"
