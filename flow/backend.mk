@@ -29,8 +29,11 @@ $(BUILD_DIR)/6_2_cts.odb: $(BUILD_DIR)/6_2_2_repair.odb flow/cts.tcl constraints
 $(BUILD_DIR)/6_3_global_route.odb: $(BUILD_DIR)/6_2_cts.odb flow/corners.tcl flow/route.tcl constraints/vlsu.func.sdc
 	$(TIME) $(BUILD_DIR)/6_3_global_route.time env ROUTE_STEP=global $(OPENROAD) -log $(BUILD_DIR)/6_3_global_route.log flow/route.tcl
 
-$(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl
-	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=detail $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
+$(BUILD_DIR)/6_4_0_droute.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl
+	$(TIME) $(BUILD_DIR)/6_4_0_droute.time env ROUTE_STEP=detail $(OPENROAD) -log $(BUILD_DIR)/6_4_0_droute.log flow/route.tcl
+
+$(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_4_0_droute.odb flow/corners.tcl
+	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=fill $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
 
 # Timing ECO on the routed database: extracted parasitics, setup and hold
 # repair, and a route of the touched nets

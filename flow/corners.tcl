@@ -34,6 +34,10 @@ foreach corner {slow fast} process {SS FF} {
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_R}
 
+# Fillers of every threshold voltage in the layout: LVT cells, SLVT repair
+# cells and the RVT taps
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # STAGES
 proc load_stage {name} {
   global build dont_use

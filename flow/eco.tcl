@@ -69,7 +69,7 @@ global_route -end_incremental -allow_congestion
 # ROUTE
 detailed_route -output_drc $build/6_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 global_connect
 check_placement
 save_stage 6_5_eco

@@ -122,8 +122,19 @@ if {$step eq "detail"} {
   detailed_route -output_drc $build/6_4_route_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas
 
+  # The routed database is a stage of its own, so that a failure in fill
+  # does not cost the route (run a0-08 lost 103 minutes of routing to one).
+  save_stage 6_4_0_droute
+  exit
+}
+
+if {$step eq "fill"} {
+  load_stage 6_4_0_droute
+
   # FILL
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  # Fillers of each threshold voltage in use, since the placer matches the
+  # implant of the neighbours (DPL-0050 without the SLVT ones).
+  filler_placement $fillers
   global_connect
   check_placement
   save_stage 6_4_route
