@@ -97,9 +97,20 @@ The commit is the one whose files the run used.
      - 31,047 (first pass)
      - 73,311 cells
 
+   * - a0-08 frozen netlist
+     - 37d433f, 45d8777
+     - detailed route (fill stopped)
+     - -24.9
+     - -516.8
+     - -2.8 (FF)
+     - 0
+     - 0 (router)
+     - 70,592 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
 `a0-04 and a0-05 wider bank channels <a0-04-wider-channels.rst>`_,
-`a0-06 clock levels and the judged global route <a0-06-clock-levels.rst>`_ and
-`a0-07 first full pass <a0-07-first-pass.rst>`_.
+`a0-06 clock levels and the judged global route <a0-06-clock-levels.rst>`_,
+`a0-07 first full pass <a0-07-first-pass.rst>`_ and
+`a0-08 frozen netlist to detailed route <a0-08-frozen-route.rst>`_.
