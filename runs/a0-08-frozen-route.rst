@@ -71,8 +71,9 @@ run's ``6_3_global_route.odb`` (the netlist that detailed routing keeps),
 
 - size, equiv (final against synthesised netlist, scan held off), crossings
   (9 of 9) and gatesim (24 of 24) passed;
-- structure failed on the fixed tag bits and unused APB write data, since
-  listed under ``[[allow]]`` (6c6915f) and not run again;
+- structure failed on the fixed tag bits and unused APB write data; with
+  them listed under ``[[allow]]`` (6c6915f) it passed 7 of 7 items on the same
+  database;
 - rtl failed: 6,116 of 9,610 registers and 570 of 2,094 macro inputs differ
   from the RTL. The check found registers of the netlist with no partner in
   the RTL (``pass[0]``, ``pass[1]``, ``u_retire.counted[0][0]`` to ``[0][15]``,
