@@ -58,7 +58,10 @@ The worst setup path after repair runs from the head pointer to a line-buffer
 macro's chip enable (-24.9 ps). The macro is clocked at 223.6 ps, 70.6 ps before
 the launching register (294.2 ps): the macro taps aim 15 ps before the middle of
 the ungated registers, for hold at the 2,080 macro inputs, and this register
-lies late in its tree. The ten worst endpoints are five paths into three line-buffer macros
+lies late in its tree. A trial of the taps step on this run's tree with the
+macros aimed at the middle, without the lead, spread the arrivals to 247.1 to
+331.5 ps (84.5 ps, over the limit), so the lead stays and these paths are left
+to repair after routing. The ten worst endpoints are five paths into three line-buffer macros
 (-24.9 to -16.0 ps), a window clock gate's enable (-16.9 ps) and five rotate
 data registers (-9.7 to -9.1 ps).
 
