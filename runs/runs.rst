@@ -6,6 +6,10 @@ Each row is a run that decided something. Timing is at the slow corner (SS,
 the clock tree the clocks are ideal and the wires are estimated from placement.
 The commit is the one whose files the run used.
 
+RTL freeze: the RTL of commit 152a04d is frozen, and 37d433f derives the outline
+from its synthesis (doc/plan.rst, Sizes). Runs from a0-08 on use it; a later RTL
+change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 14 10 12 8 8 8 16

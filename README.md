@@ -37,7 +37,7 @@ corner with 5% derates and the specification's uncertainties.
 | four-register loads | 8 / REGS_PER_PASS cycles | 2.0 cycles at REGS_PER_PASS 4 | bench `workload` |
 | L1D return to VRF write | at most 7 cycles | 6 cycles, worst uncontended op | bench `workload` |
 | FFR update to next mask | 1 cycle | asserted on every bench run | bench |
-| size | about 50,000 cells | 66,212 at synthesis, 65,188 placed, 70,592 after the tree and repair | runs/a0-08 |
+| size | about 50,000 cells | 66,212 at synthesis, 65,188 placed, 70,592 after global route and repair | runs/a0-08 |
 | base utilization | 44% | 44.0% on the outline derived at freeze | runs/a0-08 |
 | SLVT share | at most 25% of cells | 1.1% at global route | runs/a0-08 |
 | clock insertion, skew | 350 ps, 80 ps | 310.8 ps, 63.3 ps, placement parasitics (tree stage's survey); `flow/check_clock.tcl` on extracted parasitics not run yet | runs/a0-08 |
