@@ -80,9 +80,11 @@ run's ``6_3_global_route.odb`` (the netlist that detailed routing keeps),
 - rtl failed: 6,116 of 9,610 registers and 570 of 2,094 macro inputs differ
   from the RTL. The check found registers of the netlist with no partner in
   the RTL (``pass[0]``, ``pass[1]``, ``u_retire.counted[0][0]`` to ``[0][15]``,
-  four ``u_xbar`` registers) and RTL registers with none in the netlist
-  (``u_slots.issued``). The synthesised netlist names a register that drives
-  a module output after the top-level net (``pass``), and gives the two
-  8-bit entries of ``u_retire.counted`` one 16-bit name; the differences
-  follow those registers' cones. gatesim and equiv agree with the netlist's
-  function, so the names, not the logic, are the suspect; this is not proved.
+  four ``u_xbar`` registers) and RTL registers with none in the netlist (218 of
+  ``u_slots.issued``), and the differences follow those registers' cones. The
+  RTL as read by the check's own script (``read.ys`` in its folder, run again
+  by hand) has nets of the same names, ``pass`` and a 16-bit
+  ``u_retire.counted[0]``. Synthesis with ``splitnets`` and
+  ``rename -wire t:*DFF*`` before mapping, or with ``--keep-hierarchy`` in
+  ``read_slang``, named these registers as before. The cause is not found;
+  gatesim and equiv agree with the netlist's function.

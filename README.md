@@ -102,10 +102,9 @@ kit is copied into the repository.
   register tree for hold at their inputs, and on rotate data registers; FF hold
   is -2.8 ps. Routed and extracted timing has not been measured.
 - signoff's `rtl` check fails on the global-route netlist: 6,116 of 9,610
-  registers differ, after registers that synthesis names after a module
-  output's net (`pass`) or gives one name for an array of two (`u_retire.counted`)
-  found no partner. gatesim and equiv pass; the synthesis naming is the suspect
-  and is not proved (signoff/pending).
+  registers differ, in the cones of 22 netlist and 218 RTL registers that
+  found no partner. The RTL as the check reads it has nets of the same names;
+  the cause is not found. gatesim and equiv pass (signoff/pending).
 - The design is about 30% above the planned 50,000 cells (66,212 at
   synthesis); the flops (9,866) are the cause, REGS_PER_PASS does not move size
   (runs/a0-01).
