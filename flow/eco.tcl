@@ -67,7 +67,33 @@ puts "eco: $touched nets changed or added"
 global_route -end_incremental -allow_congestion
 
 # ROUTE
-detailed_route -output_drc $build/6_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop in pin access with DRT-1231 on a pin of a net that the
+# repair did not touch, when a moved neighbour blocks the access that its old
+# wire used. The wires of those nets go too and the route starts again, at
+# most three times; any other error, or one that names no pin, ends the stage.
+set attempt 0
+while 1 {
+  set route_log $build/6_5_eco_droute_$attempt.log
+  if {![catch {tee -file $route_log detailed_route -output_drc $build/6_5_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} break
+  set f [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $f]]
+  close $f
+  if {$err ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 3} {
+    error "eco: detailed_route stopped ($err), attempt $attempt"
+  }
+  foreach {- pin} $pins {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: DRT-1231 at $pin, wires of [[$iterm getNet] getName] removed"
+  }
+}
 check_antennas
 filler_placement $fillers
 global_connect
