@@ -46,6 +46,14 @@ read_slang -j 8 {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays become one register for each element, named as the RTL
+# names the element (counted[1]), before synth's memory passes can merge an
+# array's words into one wide word (a 16-bit counted[0] for two 8-bit
+# elements), whose bits would then carry other elements' names.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -top $top -flatten -noabc
 opt -purge
