@@ -114,7 +114,20 @@ module vlsu_xbar #(
       data[slot] <= result[slot];
       destination[slot] <= result_destination[slot];
     end
-    port_of <= result_port;
+  end
+
+  // A register goes to the write port of its number's parity. With an even
+  // number of registers a pass, that is its slot's parity, a constant; an odd
+  // number needs the ports loaded with the pass.
+  if (REGS_PER_PASS % 2 == 0) begin : g_fixed_port
+    for (genvar slot = 0; slot < REGS_PER_PASS; slot++) begin : g_slot
+      assign port_of[slot] = 1'(slot % 2);
+    end
+  end
+  else begin : g_loaded_port
+    always_ff @(posedge data_clk) begin
+      port_of <= result_port;
+    end
   end
 
   always_ff @(posedge clk) begin
