@@ -5,6 +5,10 @@ source flow/corners.tcl
 load_stage 6_4_route
 set block [ord::get_db_block]
 
+# Buffering judges wire length from the layer estimates, which extracted
+# parasitics do not supply.
+set_wire_estimates
+
 # The layers and adjustments of the global route (flow/route.tcl)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
