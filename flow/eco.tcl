@@ -78,7 +78,7 @@ global_route -end_incremental -allow_congestion
 set attempt 0
 while 1 {
   set route_log $build/6_5_eco_droute_$attempt.log
-  if {![catch {tee -file $route_log detailed_route -output_drc $build/6_5_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} break
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $build/6_5_eco_drc.rpt -droute_end_iter 64 -verbose 1]} err]} break
   set f [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $f]]
   close $f
