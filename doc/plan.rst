@@ -215,6 +215,12 @@ has 7,975 um2 of cells, so the core is 7,975 / 0.44 + 10,102.7 = 28,228 um2,
 Base utilization on this outline is 43.98%. The trial netlist (7,995 um2 at its
 first synthesis) had given 212.598 x 133.11 um.
 
+The outline stays as fixed at the freeze. Two later changes, made for the
+sign-off ``rtl`` check, moved the netlist a little: register arrays are mapped
+one element to a register, and the crossbar's port register is gone (commits
+f37e1b1 and 1648520). Their synthesis has 67,629 cells (macros included) and
+9,866 flops, with 8,066 um2 of cells, so the base utilization is 44.5%.
+
 Floorplan
 ---------
 

@@ -202,8 +202,11 @@ proc buffer_port {name} {
   global block port_buffer
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
-  set inner [odb::dbNet_create $block "${name}_buffered"]
-  set buffer [odb::dbInst_create $block $port_buffer "${name}_port"]
+  # Names without brackets: parasitics readers do not find an escaped
+  # bracket inside a name (scan_in\[3\]_port:A in SPEF).
+  set base [string map {[ _ ] {}} $name]
+  set inner [odb::dbNet_create $block "${base}_buffered"]
+  set buffer [odb::dbInst_create $block $port_buffer "${base}_port"]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect

@@ -79,7 +79,9 @@ abc {*}$abc_args {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+# One tie cell for each constant pin, placed beside it. A single shared tie
+# cell drove port-register flops across the core with 1.9 ns of slew.
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 
 # CHECK AND WRITE
 tee -o $build/synth_check.txt check -mapped

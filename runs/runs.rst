@@ -8,7 +8,9 @@ The commit is the one whose files the run used.
 
 RTL freeze: the RTL of commit 152a04d is frozen, and 37d433f derives the outline
 from its synthesis (doc/plan.rst, Sizes). Runs from a0-08 on use it; a later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. One such change
+so far: 1648520 removes the crossbar's constant port register, for the sign-off
+``rtl`` check (run a0-09).
 
 .. list-table::
    :header-rows: 1
