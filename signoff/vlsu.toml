@@ -41,6 +41,29 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan ports in functional mode, where scan_en is held low, carry the budgets
+# of the core-side or APB-side signals of their clock, as the functional SDC
+# gives them.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
 # MACROS
 
 [[macro]]

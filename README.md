@@ -9,42 +9,43 @@ ASAP7 with ten SRAM macros, timed at 850 MHz at the slow corner (SS, 0.63 V,
 100 C). Revision a0 is built here; revision b0 (quadword elements) follows as a
 patch set.
 
-<img src="runs/a0_08_place.png" width="480" alt="placed layout of revision a0, frozen RTL">
+<img src="runs/a0_09_route.png" width="480" alt="routed layout of revision a0">
 
-Placed layout of revision a0 at RTL freeze, run a0-08 (commit 37d433f): the
-line buffer and micro-op table macros along the north edge with their 20 um
-channels, the result buffers in the south corners, supply straps.
+Routed layout of revision a0, run a0-09 (commit 758b9a6): M5 (blue) and M6
+(green) routing, clock buffers and gates in red, the line buffer and micro-op
+table macros along the north edge with their pins on M4, the result buffers in
+the south corners.
 
-**Status: not signed off.** The RTL is frozen at commit 152a04d (outline
-derived from it in 37d433f). Run a0-08 took the frozen netlist from an empty
-build folder through detailed routing, which ended with no violations; fill then
-stopped on a missing filler list (mended in 6aff367), so no GDS and no whole
-sign-off verdict exist yet. `make signoff` is in place and its parts have run
-up to detailed routing. At the frozen RTL the function checks pass; on the
-global-route netlist size, equiv, crossings, structure and gatesim pass and
-`rtl` fails (runs/a0-08).
+**Status: not signed off.** The RTL was frozen at commit 152a04d; one later
+change, for the sign-off `rtl` check, is in 1648520. Run a0-09 took it from an
+empty build folder through detailed routing (0 violations) and fill. The
+timing ECO stage then failed on the routed database, so `make signoff`
+stopped there. The routed database was finished and streamed to GDS without
+the ECO, and one whole `signoff run` judged it: SIGNOFF FAIL, 22 checks
+passed, 6 failed (slack on hold, parasitics, electrical, power, ir and sdc),
+6 not applicable. The misses stand in `signoff/pending` and below.
 
 ## Targets and results
 
-Revision a0, frozen RTL (152a04d), run a0-08 unless noted. Timing is at the slow
-corner with 5% derates and the specification's uncertainties.
+Revision a0, run a0-09 (routed database without the ECO, commit 758b9a6),
+judged by `signoff` with its own extraction and 5% derates, unless noted.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock, slow corner | 1176 ps (850 MHz) | WNS +13.2 ps after the tree and repair; -24.9 ps, TNS -516.8 ps at global route after repair; routed timing not measured | runs/a0-08 |
-| hold, fast corner | 0 ps | -2.8 ps at global route after repair (the ECO stage is for it) | runs/a0-08 |
+| clock, slow corner | 1176 ps (850 MHz) | setup WNS +32.1 ps at SS (func); +177.2 ps at TT, +247.2 ps at FF | signoff `slack`, a0-09 |
+| hold, every corner | 0 ps | -17.2 ps at FF, -10.7 ps at TT, -3.3 ps at SS, 52 endpoints at FF, all on scan-in paths whose nets lack parasitics | signoff `slack`, a0-09 |
 | single-register loads | 1 per cycle | 1.0 cycle per op | bench `workload` |
 | four-register loads | 8 / REGS_PER_PASS cycles | 2.0 cycles at REGS_PER_PASS 4 | bench `workload` |
 | L1D return to VRF write | at most 7 cycles | 6 cycles, worst uncontended op | bench `workload` |
 | FFR update to next mask | 1 cycle | asserted on every bench run | bench |
-| size | about 50,000 cells | 66,212 at synthesis, 65,188 placed, 70,592 after global route and repair | runs/a0-08 |
-| base utilization | 44% | 44.0% on the outline derived at freeze | runs/a0-08 |
-| SLVT share | at most 25% of cells | 1.1% at global route | runs/a0-08 |
-| clock insertion, skew | 350 ps, 80 ps | 310.8 ps, 63.3 ps, placement parasitics (tree stage's survey); `flow/check_clock.tcl` on extracted parasitics not run yet | runs/a0-08 |
-| routing | no overflow, no violations | global route overflow 0; detailed route 0 violations | runs/a0-08 |
-| static IR drop | 3% per rail | not measured yet | |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants` at 152a04d |
-| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage` at 152a04d |
+| size | about 50,000 cells | 67,619 at synthesis (macros aside), 71,579 after routing | signoff `size`, a0-09 |
+| base utilization | 44% | 44.0% at freeze; 44.5% on the same outline after 1648520 | doc/plan.rst |
+| SLVT share | at most 25% of cells | 1.11% | `check_cells.tcl`, a0-09 |
+| clock insertion, skew | 350 ps, 80 ps | 313.7 ps; skew 93.6 ps over every clk sink with extracted parasitics (macros 220.1 ps, clocked early on purpose) | `check_clock.tcl`, a0-09 |
+| routing | no overflow, no violations | global route overflow 0; detailed route 0 violations; signoff `routing` passes | a0-09 |
+| static IR drop | 3% per rail | not measured: signoff `power` and `ir` stopped on the scan port buffer names in the parasitics | signoff `ir`, a0-09 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, a0-09 |
+| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-09 |
 
 ## Building and testing
 
@@ -92,28 +93,37 @@ kit is copied into the repository.
 
 ## Open items
 
-- No GDS and no whole sign-off verdict yet: run a0-08's detailed route ended
-  with no violations, and fill stopped for want of SLVT fillers (runs/a0-08).
-  Fill is now a stage of its own after a saved route (6aff367). The timing ECO
-  stage (`flow/eco.tcl`) has run only as a trial on a global-route database,
-  not on a routed one.
-- Setup at global route after repair is -24.9 ps (TNS -516.8 ps), on paths into
-  the line-buffer macros, which the taps clock 15 ps before the middle of the
-  register tree for hold at their inputs, and on rotate data registers; FF hold
-  is -2.8 ps. Routed and extracted timing has not been measured.
-- signoff's `rtl` check fails on the global-route netlist: 6,116 of 9,610
-  registers differ, in the cones of 22 netlist and 218 RTL registers that
-  found no partner. The RTL as the check reads it has nets of the same names;
-  the cause is not found. gatesim and equiv pass (signoff/pending).
-- The design is about 30% above the planned 50,000 cells (66,212 at
-  synthesis); the flops (9,866) are the cause, REGS_PER_PASS does not move size
-  (runs/a0-01).
-- Two mutants survive, both with no effect on a valid-qualified output: the
-  reset of the first-fault keep mask (seen only on `l1d_req0_mask` while its
-  valid is low) and a micro-op table read enable during reset. No rule of the
-  specification lets a bench check tell them apart.
+- The timing ECO on the routed database (`flow/eco.tcl`) failed in run a0-09.
+  After hold repair (137 buffers, 875 nets changed) its incremental detailed
+  route assigned tracks to every net again and reached 1,854,381 violations
+  at 70% of its first pass (31 GB), and was stopped. The cause is not found.
+  The routed database without the ECO was judged instead (runs/a0-09).
+- Hold misses at every corner (-17.2 ps at FF) on scan-in paths, the 36 nets
+  around the scan port buffers that have no parasitics (their names held
+  escaped brackets, which also stopped signoff's `power` and `ir`), and 4 D pins with up to 1.94 ns of slew behind one shared
+  tie cell, plus 33 pins up to 5.6 ps over at FF on one placement buffer.
+  33724d4 names the port buffers without brackets and gives every constant
+  pin its own tie cell; it is not yet through a run.
+- Clock skew with extracted parasitics is 93.6 ps over every clk sink, against
+  80 ps: the macro clock pins are placed 15 ps early on purpose for hold at
+  their inputs (DR-14) and arrive at 220.1 ps, the latest register at 313.7 ps.
+- The design is about 35% above the planned 50,000 cells (67,619 at
+  synthesis); the flops (9,866) are the cause, REGS_PER_PASS does not move
+  size (runs/a0-01). 3,741 hold buffers went in after the tree, mostly at the
+  2,080 macro inputs (50 ps hold requirement in the macro views) and the L1D
+  return data inputs.
+- Two mutants survive. Survivor 6 (the reset of the first-fault keep mask)
+  shows only on `l1d_req0_mask` while its valid is low, after a core reset
+  that follows a first-fault op with a straddling element, until the next op
+  is taken in; the Interface specification does not define the mask while
+  valid is low. Survivor 20 (the micro-op table read enable in reset) changes
+  only the macro's read pin and read data during reset, which no output uses,
+  since the return register is cleared by reset. No rule of the specification
+  lets a bench check tell either apart.
+- With Verilator's random initial values, the RTL assertion
+  `u_intake.slots_overflow` fires at 1 ns, before reset has acted.
 - The bench's clk-domain drivers change inputs at the sampling edge with
   non-blocking assignments, which Verilator orders correctly today but which
   the APB master showed to be fragile.
-- Runs at detailed routing need about 24 GB each, so two cannot run side by
-  side on this machine.
+- Detailed routing needs about 24 GB, so two runs at that stage cannot go side
+  by side on this machine.
