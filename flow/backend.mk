@@ -36,9 +36,15 @@ $(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_4_0_droute.odb flow/corners.tcl
 	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=fill $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
 
 # Timing ECO on the routed database: extracted parasitics, setup and hold
-# repair, and a route of the touched nets
-$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_route.odb flow/eco.tcl constraints/vlsu.func.sdc
-	$(TIME) $(BUILD_DIR)/6_5_eco.time $(OPENROAD) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
+# repair, and a route of the touched nets, each a step of its own
+$(BUILD_DIR)/6_5_0_extract.spef: $(BUILD_DIR)/6_4_route.odb flow/eco.tcl
+	$(TIME) $(BUILD_DIR)/6_5_0_extract.time env ECO_STEP=extract $(OPENROAD) -log $(BUILD_DIR)/6_5_0_extract.log flow/eco.tcl
+
+$(BUILD_DIR)/6_5_1_repair.odb: $(BUILD_DIR)/6_4_route.odb $(BUILD_DIR)/6_5_0_extract.spef flow/eco.tcl constraints/vlsu.func.sdc
+	$(TIME) $(BUILD_DIR)/6_5_1_repair.time env ECO_STEP=repair $(OPENROAD) -log $(BUILD_DIR)/6_5_1_repair.log flow/eco.tcl
+
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl
+	$(TIME) $(BUILD_DIR)/6_5_eco.time env ECO_STEP=route $(OPENROAD) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl
