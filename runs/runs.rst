@@ -123,11 +123,22 @@ so far: 1648520 removes the crossbar's constant port register, for the sign-off
      - 0 (router)
      - 71,579 cells
 
+   * - a0-10 RTL to GDS with the timing ECO, whole sign-off
+     - 4dc7892 to routing, e6a00d3 from the ECO
+     - GDS; whole signoff run
+     - +11.2 (signoff)
+     - 0.0
+     - +5.0 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 72,426 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
 `a0-04 and a0-05 wider bank channels <a0-04-wider-channels.rst>`_,
 `a0-06 clock levels and the judged global route <a0-06-clock-levels.rst>`_,
 `a0-07 first full pass <a0-07-first-pass.rst>`_,
-`a0-08 frozen netlist to detailed route <a0-08-frozen-route.rst>`_ and
-`a0-09 first whole sign-off <a0-09-whole-signoff.rst>`_.
+`a0-08 frozen netlist to detailed route <a0-08-frozen-route.rst>`_,
+`a0-09 first whole sign-off <a0-09-whole-signoff.rst>`_ and
+`a0-10 RTL to GDS with the timing ECO <a0-10-eco-signoff.rst>`_.

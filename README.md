@@ -9,43 +9,50 @@ ASAP7 with ten SRAM macros, timed at 850 MHz at the slow corner (SS, 0.63 V,
 100 C). Revision a0 is built here; revision b0 (quadword elements) follows as a
 patch set.
 
-<img src="runs/a0_09_route.png" width="480" alt="routed layout of revision a0">
+<img src="runs/a0_10_route.png" width="480" alt="routed layout of revision a0">
 
-Routed layout of revision a0, run a0-09 (commit 758b9a6): M5 (blue) and M6
-(green) routing, clock buffers and gates in red, the line buffer and micro-op
-table macros along the north edge with their pins on M4, the result buffers in
-the south corners.
+Routed layout of revision a0, run a0-10 (commits 4dc7892 and e6a00d3): M5
+(blue) and M6 (green) routing, clock buffers and gates in red, the line buffer
+and micro-op table macros along the north edge with their pins on M4, the
+result buffers in the south corners.
 
 **Status: not signed off.** The RTL was frozen at commit 152a04d; one later
-change, for the sign-off `rtl` check, is in 1648520. Run a0-09 took it from an
-empty build folder through detailed routing (0 violations) and fill. The
-timing ECO stage then failed on the routed database, so `make signoff`
-stopped there. The routed database was finished and streamed to GDS without
-the ECO, and one whole `signoff run` judged it: SIGNOFF FAIL, 22 checks
-passed, 6 failed (slack on hold, parasitics, electrical, power, ir and sdc),
-6 not applicable. The misses stand in `signoff/pending` and below.
+change, for the sign-off `rtl` check, is in 1648520. Run a0-10 took it by
+`make signoff` from an empty build folder through detailed routing (0
+violations), the timing ECO (185 hold buffers, the changed nets routed again
+to 0 violations) and GDS, and judged it with one whole `signoff run`: every
+timing item passes in both modes at every corner (setup +11.2 ps at SS, hold
++5.0 ps at FF), and two checks miss, electrical (15 pins at FF up to 2.3 ps
+over the slew limit) and ir (3.19% static drop against 3%). With those two
+on the pending list, the verdict is `SIGNOFF OPEN vlsu-a0 (not signed off):
+27 passed; open: ir, electrical`. The project's clock check misses skew
+(85.8 ps against 80). The misses stand in
+`signoff/pending` and below; the run's record says how it was run (one
+restart, at the ECO).
 
 ## Targets and results
 
-Revision a0, run a0-09 (routed database without the ECO, commit 758b9a6),
-judged by `signoff` with its own extraction and 5% derates, unless noted.
+Revision a0, run a0-10 (commits 4dc7892 and e6a00d3), judged by `signoff` with
+its own extraction and 5% derates, unless noted.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock, slow corner | 1176 ps (850 MHz) | setup WNS +32.1 ps at SS (func); +177.2 ps at TT, +247.2 ps at FF | signoff `slack`, a0-09 |
-| hold, every corner | 0 ps | -17.2 ps at FF, -10.7 ps at TT, -3.3 ps at SS, 52 endpoints at FF, all on scan-in paths whose nets lack parasitics | signoff `slack`, a0-09 |
+| clock, slow corner | 1176 ps (850 MHz) | setup WNS +11.2 ps at SS (func); +164.3 ps at TT, +237.6 ps at FF | signoff `slack`, a0-10 |
+| hold, every corner | 0 ps | +5.0 ps at FF, +11.8 ps at TT, +24.5 ps at SS, both modes | signoff `slack`, a0-10 |
 | single-register loads | 1 per cycle | 1.0 cycle per op | bench `workload` |
 | four-register loads | 8 / REGS_PER_PASS cycles | 2.0 cycles at REGS_PER_PASS 4 | bench `workload` |
 | L1D return to VRF write | at most 7 cycles | 6 cycles, worst uncontended op | bench `workload` |
 | FFR update to next mask | 1 cycle | asserted on every bench run | bench |
-| size | about 50,000 cells | 67,619 at synthesis (macros aside), 71,579 after routing | signoff `size`, a0-09 |
-| base utilization | 44% | 44.0% at freeze; 44.5% on the same outline after 1648520 | doc/plan.rst |
-| SLVT share | at most 25% of cells | 1.11% | `check_cells.tcl`, a0-09 |
-| clock insertion, skew | 350 ps, 80 ps | 313.7 ps; skew 93.6 ps over every clk sink with extracted parasitics (macros 220.1 ps, clocked early on purpose) | `check_clock.tcl`, a0-09 |
-| routing | no overflow, no violations | global route overflow 0; detailed route 0 violations; signoff `routing` passes | a0-09 |
-| static IR drop | 3% per rail | not measured: signoff `power` and `ir` stopped on the scan port buffer names in the parasitics | signoff `ir`, a0-09 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, a0-09 |
-| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-09 |
+| size | about 50,000 cells | 67,886 at synthesis (macros aside), 72,426 after the ECO | signoff `size`, a0-10 |
+| base utilization | 44% | 44.0% at freeze; 44.6% on the same outline in a0-10 | doc/plan.rst |
+| SLVT share | at most 25% of cells | 1.09% | `check_cells.tcl`, a0-10 |
+| clock insertion, skew | 350 ps, 80 ps | 312.4 ps; skew 85.8 ps over every clk sink with extracted parasitics (macros from 226.6 ps, clocked early on purpose) | `check_clock.tcl`, a0-10 |
+| slew | Liberty's limits | 15 pins at FF up to 2.3 ps over 0.32 ns, on one 107-load net | signoff `electrical`, a0-10 |
+| routing | no overflow, no violations | global route overflow 0; detailed route and ECO route 0 violations; signoff `routing` and `drc` pass | a0-10 |
+| static IR drop | 3% per rail | 3.19% VDD, 3.18% VSS, at a payload macro | signoff `ir`, a0-10 |
+| power | none set | 109.3 mW, workload test at TT | signoff `power`, a0-10 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, a0-10 |
+| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-10 |
 
 ## Building and testing
 
@@ -93,23 +100,30 @@ kit is copied into the repository.
 
 ## Open items
 
-- The timing ECO on the routed database (`flow/eco.tcl`) failed in run a0-09.
-  After hold repair (137 buffers, 875 nets changed) its incremental detailed
-  route assigned tracks to every net again and reached 1,854,381 violations
-  at 70% of its first pass (31 GB), and was stopped. The cause is not found.
-  The routed database without the ECO was judged instead (runs/a0-09).
-- Hold misses at every corner (-17.2 ps at FF) on scan-in paths, the 36 nets
-  around the scan port buffers that have no parasitics (their names held
-  escaped brackets, which also stopped signoff's `power` and `ir`), and 4 D pins with up to 1.94 ns of slew behind one shared
-  tie cell, plus 33 pins up to 5.6 ps over at FF on one placement buffer.
-  33724d4 names the port buffers without brackets and gives every constant
-  pin its own tie cell; it is not yet through a run.
-- Clock skew with extracted parasitics is 93.6 ps over every clk sink, against
-  80 ps: the macro clock pins are placed 15 ps early on purpose for hold at
-  their inputs (DR-14) and arrive at 220.1 ps, the latest register at 313.7 ps.
-- The design is about 35% above the planned 50,000 cells (67,619 at
+- Slew at FF (signoff `electrical`): 15 A2 pins of AO21 gates on one net of
+  a BUFx24 placement buffer with 107 loads in `u_rotate` (net4780) are up to
+  2.3 ps over 0.32 ns. The routed wire takes the slew from 13.8 ps at the
+  buffer to 322 ps at the far pins, and the same net carries the worst setup
+  path (+11.2 ps). The ECO's `repair_design -slew_margin 5` did not split it;
+  why its slew grows so much on a 22 um span was not examined (runs/a0-10).
+- Static IR drop 3.19% (VDD) and 3.18% (VSS) against 3%, worst at the
+  payload macro `u_payload_hi.u_macro` in the west, with the supplies ideal
+  on the 60 M7 pin shapes of each rail (runs/a0-10).
+- Clock skew with extracted parasitics is 85.8 ps over every clk sink,
+  against 80 ps: the macro clock pins are tapped early on purpose for hold
+  at their inputs (DR-14) and arrive from 226.6 ps, the latest register at
+  312.4 ps; at the tree, with placement parasitics, every sink lay within
+  69.2 ps.
+- Setup fell from -5.5 ps at global route to -38.7 ps on the routed database
+  in a0-10 (a0-09: -0.3 to +25.5 ps), on paths through the net above; the
+  ECO repaired it to +11.2 ps by threshold-voltage swaps.
+- The run that gave these figures restarted once, at the timing ECO, when
+  e6a00d3 changed that stage while detailed routing ran; earlier stages have
+  the same inputs at both commits, but no single `make signoff` invocation
+  from an empty folder at one commit has yet run end to end.
+- The design is about 35% above the planned 50,000 cells (67,886 at
   synthesis); the flops (9,866) are the cause, REGS_PER_PASS does not move
-  size (runs/a0-01). 3,741 hold buffers went in after the tree, mostly at the
+  size (runs/a0-01). 3,997 hold buffers went in after the tree, mostly at the
   2,080 macro inputs (50 ps hold requirement in the macro views) and the L1D
   return data inputs.
 - Two mutants survive. Survivor 6 (the reset of the first-fault keep mask)
@@ -125,5 +139,6 @@ kit is copied into the repository.
 - The bench's clk-domain drivers change inputs at the sampling edge with
   non-blocking assignments, which Verilator orders correctly today but which
   the APB master showed to be fragile.
-- Detailed routing needs about 24 GB, so two runs at that stage cannot go side
-  by side on this machine.
+- Detailed routing needs about 24 GB, and so does the ECO's route of a few
+  hundred nets, so two runs at those stages cannot go side by side on this
+  machine.
