@@ -28,8 +28,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # The M5 straps of the core grid cross every macro. These grids add the vias
 # down to the macros' M4 supply pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
-  -cells {fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46}
+  -cells {fakeram7_64x256}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The register files are 6 and 8 um wide, so one or two core straps of each
+# net crossed them, and their 11 or 22 supply pins per net reached M5
+# one via per crossing strap. In run a0-10 the payload file drew 5.7 mW through those vias
+# and the static drop reached 22.3 mV (3.19%). Straps at a quarter of the
+# core pitch give each pin two or three vias per net, for 9.4 mV with the
+# macros' power alone.
+define_pdn_grid -name files -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
+  -cells {fakeregfile_128x64 fakeregfile_32x46}
+add_pdn_stripe -grid files -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid files -layers {M4 M5}
+add_pdn_connect -grid files -layers {M5 M6}
 
 pdngen
 
