@@ -64,6 +64,12 @@ if {$step eq "global"} {
 # buffer tree, and held again for timing repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# A select of the rotate stage went to 107 loads from one BUFx24 in run
+# a0-10. Its routed wire, 125 um of M2 and M3 with 377 vias, took the slew
+# from 29 to 289 ps and the wire delay from the 62 ps that global route had
+# estimated to 96 ps. Nets above 32 loads are split into a buffer tree.
+set_max_fanout 32 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
