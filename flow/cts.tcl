@@ -108,10 +108,12 @@ if {$step eq "tree"} {
   set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 
   # A gate of over 600 registers spread across the block gave a subtree
-  # 50 ps deep from its first register to its last. Such a gate is split
-  # into four copies, each with the registers of one quarter of its spread,
-  # by halving the longer side twice. The copies share the gate's clock,
-  # enable and test enable.
+  # 50 ps deep from its first register to its last. The gates of 512
+  # registers kept 15 to 19 ps of spread below them and reached their
+  # registers up to 17 ps after the aim even from the trunk (run a0-10).
+  # A gate of over 500 registers is split into four copies, each with the
+  # registers of one quarter of its spread, by halving the longer side
+  # twice. The copies share the gate's clock, enable and test enable.
   proc halves {sinks} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -130,7 +132,7 @@ if {$step eq "tree"} {
       set box [[$iterm getInst] getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {[llength $sinks] <= 600} continue
+    if {[llength $sinks] <= 500} continue
     set quarters {}
     foreach half [halves $sinks] {
       lappend quarters {*}[halves $half]
@@ -307,9 +309,8 @@ if {$step eq "taps"} {
   # through a strong buffer of their own beside the macro. The first tree
   # showed that the ungated registers lie in the south and middle, 70 to
   # 90 um from the line buffer, and a leaf net there reached the macros at
-  # 400 ps, the latest of all sinks. From the first level the macros are
-  # clocked about 40 ps before the registers, which leaves hold margin at
-  # the 2,080 macro inputs. Pins closer than 20 um share a buffer.
+  # 400 ps, the latest of all sinks. Pins closer than 20 um share a
+  # buffer.
   set macro_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -398,8 +399,14 @@ if {$step eq "taps"} {
   # whose arrival, plus the delay below the pin and about 0.15 ps for every
   # um of new wire, comes nearest to the middle of the ungated registers'
   # spread.
-  # Macros aim 15 ps earlier, for hold at their inputs. Where even a leaf
-  # is too early, buffers of about 14 ps each go in front of the pin.
+  # Macros aim at the same time. Where even a leaf is too early, buffers
+  # of about 14 ps each go in front of the pin.
+  # Run a0-10 clocked the macros 15 ps ahead, for hold at their inputs.
+  # Their inputs still needed 12 to 63 ps of hold repair at seven of the
+  # ten macros before repair, more than the 80 ps skew limit leaves beside
+  # the registers' own spread, and the taps came out up to 19 ps earlier
+  # on the routed database than estimated, so the earliest macro set the
+  # skew at 85.8 ps. Hold at the macro inputs is left to hold repair.
   set ::clock_tree_built 1
   read_constraints func
   set_wire_estimates
@@ -481,7 +488,7 @@ if {$step eq "taps"} {
           }
         }
         set input [$inst findITerm A]
-        set aim [expr {$target - 15}]
+        set aim $target
       } else {
         continue
       }
