@@ -32,11 +32,10 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # The register files are 6 and 8 um wide, so one or two core straps of each
-# net crossed them, and their 11 or 22 supply pins per net reached M5
-# one via per crossing strap. In run a0-10 the payload file drew 5.7 mW through those vias
-# and the static drop reached 22.3 mV (3.19%). Straps at a quarter of the
-# core pitch give each pin two or three vias per net, for 9.4 mV with the
-# macros' power alone.
+# net crossed them, with one via to each of their supply pins. In run a0-10
+# the payload file drew 5.7 mW through those vias, and the static drop
+# reached 22.3 mV (3.19%). Straps at a quarter of the core pitch give each
+# pin two or three vias per net, for 9.4 mV with the macros' power alone.
 define_pdn_grid -name files -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
   -cells {fakeregfile_128x64 fakeregfile_32x46}
 add_pdn_stripe -grid files -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
