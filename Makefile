@@ -7,7 +7,7 @@ TIME = /usr/bin/time -f "%e s, %M kB" -o
 
 export REV BUILD_DIR RTL_FILES REGS_PER_PASS
 
-.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
+.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -64,6 +64,10 @@ xprop:
 
 test-xprop:
 	tests/cases/xprop_intake_no_reset.sh
+
+# The slot count check must stay quiet from power-up and fire on a count past 32.
+test-slots-overflow:
+	CASE_WORK=$(BUILD_DIR)/intake_slots tests/cases/intake_slots_overflow.sh
 
 check-cells: $(BUILD_DIR)/5_place.odb
 	env CHECK_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) -log $(BUILD_DIR)/check_cells.log flow/check_cells.tcl

@@ -207,7 +207,20 @@ module vlsu_head (
 
   // CHECKS
 
-  read_in_flight : assert property (@(posedge clk) disable iff (rst) read_data_valid == 2'b00 || !advance);
-  writes_settled : assert property (@(posedge clk) disable iff (rst) !head_valid || writes == (status == 2'd0));
+`ifndef SYNTHESIS
+  // The reset synchroniser powers up at random and can read released on the
+  // first edges, before any reset has reached the state, so the checks wait
+  // until the reset has been applied once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_in_flight : assert property (@(posedge clk) disable iff (rst || !reset_seen) read_data_valid == 2'b00 || !advance);
+  writes_settled : assert property (@(posedge clk) disable iff (rst || !reset_seen) !head_valid || writes == (status == 2'd0));
+`endif
 
 endmodule

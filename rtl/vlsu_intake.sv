@@ -78,7 +78,20 @@ module vlsu_intake #(
 
   // CHECKS
 
-  pop_empty : assert property (@(posedge clk) disable iff (rst) !(pop && !head_valid));
-  slots_overflow : assert property (@(posedge clk) disable iff (rst) slots_used <= 6'd32);
+`ifndef SYNTHESIS
+  // The reset synchroniser powers up at random and can read released on the
+  // first edges, before any reset has reached the state, so the checks wait
+  // until the reset has been applied once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pop_empty : assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pop && !head_valid));
+  slots_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen) slots_used <= 6'd32);
+`endif
 
 endmodule

@@ -85,7 +85,20 @@ module vlsu_port_reg #(
 
   // CHECKS
 
-  skid_overflow : assert property (@(posedge clk) disable iff (rst) !(push && count == 2'd2));
-  skid_count : assert property (@(posedge clk) disable iff (rst) count <= 2'd2);
+`ifndef SYNTHESIS
+  // The reset synchroniser powers up at random and can read released on the
+  // first edges, before any reset has reached the state, so the checks wait
+  // until the reset has been applied once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  skid_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push && count == 2'd2));
+  skid_count : assert property (@(posedge clk) disable iff (rst || !reset_seen) count <= 2'd2);
+`endif
 
 endmodule

@@ -107,6 +107,19 @@ module vlsu_rotate #(
 
   // CHECKS
 
-  load_busy : assert property (@(posedge clk) disable iff (rst) !load || accept);
+`ifndef SYNTHESIS
+  // The reset synchroniser powers up at random and can read released on the
+  // first edges, before any reset has reached the state, so the checks wait
+  // until the reset has been applied once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  load_busy : assert property (@(posedge clk) disable iff (rst || !reset_seen) !load || accept);
+`endif
 
 endmodule

@@ -159,8 +159,6 @@ module vlsu_slots (
     assign unissued = return_set & ~issued[slot];
     assign twice = return_set & returned[slot];
 
-    return_unissued : assert property (@(posedge clk) disable iff (rst) unissued == 4'd0);
-    return_twice : assert property (@(posedge clk) disable iff (rst) twice == 4'd0);
     assign loads[slot] = outcome[slot][1:0] == 2'b00;
   end
 
@@ -184,5 +182,25 @@ module vlsu_slots (
   assign lookup_failed[0] = failed[lookup_slot[0]];
   assign lookup_failed[1] = failed[lookup_slot[1]];
   assign any_in_bank = slot_in_bank != 32'd0;
+
+  // CHECKS
+
+`ifndef SYNTHESIS
+  // The reset synchroniser powers up at random and can read released on the
+  // first edges, before any reset has reached the state, so the checks wait
+  // until the reset has been applied once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar slot = 0; slot < 32; slot++) begin : g_check
+    return_unissued : assert property (@(posedge clk) disable iff (rst || !reset_seen) g_slot[slot].unissued == 4'd0);
+    return_twice : assert property (@(posedge clk) disable iff (rst || !reset_seen) g_slot[slot].twice == 4'd0);
+  end
+`endif
 
 endmodule

@@ -99,7 +99,20 @@ module vlsu_write_port (
 
   // CHECKS
 
-  buffer_overflow : assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // The reset synchroniser powers up at random and can read released on the
+  // first edges, before any reset has reached the state, so the checks wait
+  // until the reset has been applied once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  buffer_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !store || !(write_pointer[6] != read_pointer[6] && write_pointer[5:0] == read_pointer[5:0]));
+`endif
 
 endmodule

@@ -1051,6 +1051,50 @@ module vlsu_tb;
   endfunction
 
   // INPUT DRIVERS
+  // The functions below fill drive at the clock edge, and the driver process
+  // applies it a quarter period later, so that no input changes on the edge
+  // that samples it.
+
+  typedef struct packed {
+    logic               disp_valid;
+    logic [1:0]         disp_kind;
+    logic [47:0]        disp_addr;
+    logic [31:0]        disp_pred;
+    logic [2:0]         disp_esize;
+    logic [1:0]         disp_nreg;
+    logic               disp_ff;
+    logic [27:0]        disp_pdst;
+    logic [7:0]         disp_rob_id;
+    logic [1:0]         req_ready;
+    logic [1:0]         ret_valid;
+    logic [1:0][7:0]    ret_tag;
+    logic [1:0]         ret_fault;
+    logic [1:0][511:0]  ret_data;
+    logic [1:0]         vrf_ready;
+    logic [8:0]         scan_in;
+  } core_inputs_t;
+
+  core_inputs_t drive = '0;
+
+  always @(posedge clk) begin : driver
+    #(period_ns / 4.0);
+    disp_valid = drive.disp_valid;
+    disp_kind = drive.disp_kind;
+    disp_addr = drive.disp_addr;
+    disp_pred = drive.disp_pred;
+    disp_esize = drive.disp_esize;
+    disp_nreg = drive.disp_nreg;
+    disp_ff = drive.disp_ff;
+    disp_pdst = drive.disp_pdst;
+    disp_rob_id = drive.disp_rob_id;
+    req_ready = drive.req_ready;
+    ret_valid = drive.ret_valid;
+    ret_tag = drive.ret_tag;
+    ret_fault = drive.ret_fault;
+    ret_data = drive.ret_data;
+    vrf_ready = drive.vrf_ready;
+    scan_in = drive.scan_in;
+  end
 
   function automatic logic [511:0] line_data(int port, int tag, bit fault);
     logic [511:0] data;
@@ -1082,32 +1126,32 @@ module vlsu_tb;
         end
       end
       if (pick >= 0) begin
-        ret_valid[p] <= 1;
-        ret_tag[p] <= 8'(pend_tag[p][pick]);
-        ret_fault[p] <= pend_fault[p][pick];
-        ret_data[p] <= line_data(p, pend_tag[p][pick], pend_fault[p][pick]);
+        drive.ret_valid[p] = 1;
+        drive.ret_tag[p] = 8'(pend_tag[p][pick]);
+        drive.ret_fault[p] = pend_fault[p][pick];
+        drive.ret_data[p] = line_data(p, pend_tag[p][pick], pend_fault[p][pick]);
         pend_tag[p].delete(pick);
         pend_due[p].delete(pick);
         pend_fault[p].delete(pick);
       end else begin
-        ret_valid[p] <= 0;
-        ret_tag[p] <= 8'(random_word());
-        ret_fault[p] <= random_word() % 2 == 1;
-        ret_data[p] <= {16{random_word()}};
+        drive.ret_valid[p] = 0;
+        drive.ret_tag[p] = 8'(random_word());
+        drive.ret_fault[p] = random_word() % 2 == 1;
+        drive.ret_data[p] = {16{random_word()}};
       end
     end
   endfunction
 
   function automatic void drive_junk_dispatch();
-    disp_valid <= 0;
-    disp_kind <= 2'(random_word());
-    disp_addr <= {random_word(), random_word()};
-    disp_pred <= random_word();
-    disp_esize <= 3'(random_word());
-    disp_nreg <= 2'(random_word());
-    disp_ff <= random_word() % 2 == 1;
-    disp_pdst <= 28'(random_word());
-    disp_rob_id <= 8'(random_word());
+    drive.disp_valid = 0;
+    drive.disp_kind = 2'(random_word());
+    drive.disp_addr = {random_word(), random_word()};
+    drive.disp_pred = random_word();
+    drive.disp_esize = 3'(random_word());
+    drive.disp_nreg = 2'(random_word());
+    drive.disp_ff = random_word() % 2 == 1;
+    drive.disp_pdst = 28'(random_word());
+    drive.disp_rob_id = 8'(random_word());
   endfunction
 
   function automatic void drive_dispatch();
@@ -1131,25 +1175,25 @@ module vlsu_tb;
       end
     end
     if (offering) begin
-      disp_valid <= 1;
-      disp_kind <= offer.op.kind;
-      disp_addr <= offer.op.addr;
-      disp_pred <= offer.op.pred;
-      disp_esize <= offer.op.esize;
-      disp_nreg <= offer.op.nreg;
-      disp_ff <= offer.op.ff;
-      disp_pdst <= offer.op.pdst;
-      disp_rob_id <= offer.op.rob_id;
+      drive.disp_valid = 1;
+      drive.disp_kind = offer.op.kind;
+      drive.disp_addr = offer.op.addr;
+      drive.disp_pred = offer.op.pred;
+      drive.disp_esize = offer.op.esize;
+      drive.disp_nreg = offer.op.nreg;
+      drive.disp_ff = offer.op.ff;
+      drive.disp_pdst = offer.op.pdst;
+      drive.disp_rob_id = offer.op.rob_id;
     end else
       drive_junk_dispatch();
   endfunction
 
   function automatic void drive_readies();
     for (int p = 0; p < 2; p++) begin
-      req_ready[p] <= !req_stall[p] && req_budget[p] != 0 && cyc + 1 >= req_release_cyc[p] && chance(req_ready_pct[p]);
-      vrf_ready[p] <= cyc + 1 >= vrf_release_cyc[p] && chance(vrf_ready_pct[p]);
+      drive.req_ready[p] = !req_stall[p] && req_budget[p] != 0 && cyc + 1 >= req_release_cyc[p] && chance(req_ready_pct[p]);
+      drive.vrf_ready[p] = cyc + 1 >= vrf_release_cyc[p] && chance(vrf_ready_pct[p]);
     end
-    scan_in <= 9'(random_word());
+    drive.scan_in = 9'(random_word());
   endfunction
 
   // CLOCK EDGE
@@ -1171,10 +1215,10 @@ module vlsu_tb;
       drive_junk_dispatch();
       drive_readies();
       for (int p = 0; p < 2; p++) begin
-        ret_valid[p] <= garbage_returns && reset_low_edges >= 2 && chance(50);
-        ret_tag[p] <= 8'(random_word() % 64);
-        ret_fault[p] <= random_word() % 2 == 1;
-        ret_data[p] <= {16{random_word()}};
+        drive.ret_valid[p] = garbage_returns && reset_low_edges >= 2 && chance(50);
+        drive.ret_tag[p] = 8'(random_word() % 64);
+        drive.ret_fault[p] = random_word() % 2 == 1;
+        drive.ret_data[p] = {16{random_word()}};
       end
     end else begin
       reset_low_edges = 0;

@@ -47,6 +47,7 @@ step test-check-floorplan make test-check-floorplan
 step test-check-cells make test-check-cells
 step xprop make xprop
 step test-xprop make test-xprop
+step test-slots-overflow make test-slots-overflow
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
