@@ -65,11 +65,84 @@ if {$step eq "global"} {
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
+# FANOUT
 # A select of the rotate stage went to 107 loads from one BUFx24 in run
 # a0-10. Its routed wire, 125 um of M2 and M3 with 377 vias, took the slew
 # from 29 to 289 ps and the wire delay from the 62 ps that global route had
-# estimated to 96 ps. Nets above 32 loads are split into a buffer tree.
-set_max_fanout 32 [current_design]
+# estimated to 96 ps. The resizer's own fanout repair built chains of up to
+# eight buffers on such nets (setup -41.6 ps after placement). So every
+# signal net of more than 32 loads is split here into groups of at most 32,
+# by halving the longer side of their spread, each group behind a buffer at
+# its centre. The driver's net is split again until it too has 32 loads or
+# fewer. Clock pins are left to the clock tree.
+set fanout_limit 32
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$middle - 1}]] $limit] [load_groups [lrange $sorted $middle end] $limit]]
+}
+
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set split_buffers 0
+set split_nets 0
+for {set level 0} {$level < 4} {incr level} {
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$driver ne "" && !$clock && [llength $loads] > $fanout_limit} {
+      lappend wide [list $net $loads]
+    }
+  }
+  if {![llength $wide]} break
+  foreach entry $wide {
+    lassign $entry net loads
+    foreach group [load_groups $loads $fanout_limit] {
+      set buffer [odb::dbInst_create $block $split_master "split_${level}_$split_buffers"]
+      set output [odb::dbNet_create $block "split_${level}_${split_buffers}_out"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $output
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr split_buffers
+    }
+    incr split_nets
+  }
+}
+puts "fanout: $split_nets nets split, $split_buffers buffers"
+global_connect
+estimate_parasitics -placement
+
+# The limit stays set, so that timing repair does not merge the groups
+# again.
+set_max_fanout $fanout_limit [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
