@@ -110,3 +110,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Protocol models, outside CI (Debian package rumur)
+include model/murphi/model.mk
