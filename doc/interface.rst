@@ -256,7 +256,9 @@ set when byte b of the line is an active byte of the image.
 
 Each port carries its requests in op order, and an op's requests on one port in
 ascending address. The order between the two ports is free. A tag is never
-reused on a port before its response has returned.
+reused on a port before its response has returned. A slot is given to a new
+op only after its old op has completed, and the new op starts with an empty
+aligner window, so none of the old op's returned bytes reach its registers.
 
 An op with no active byte sends no request. A load of that kind writes its N
 registers with zeros. A legal op of that kind, first-fault or not, completes

@@ -101,24 +101,23 @@ Besides the message checks, the pipeline model checks:
 - a load completes only after it left the window, and an op that writes
   nothing never passes it.
 
-Result on the RTL's behaviour: counterexample, "window half merges lines of two
-ops", found after 312,279 states in 47 s. It is described below.
-
-With the constant ``FRESH_ON_ADVANCE`` set, the model starts both window halves
-afresh when the head op leaves. This stands in for a fix, to reach the rest of
-the state space, and is not a change of the RTL. The run then ends with no
-error and no deadlock, 875,969 states and 5,202,661 rules fired in 167 s.
+The first run, on the RTL's rule for the window halves at the time, found a
+counterexample, "window half merges lines of two ops", after 312,279 states in
+47 s. It is described below. The RTL was changed so that an advance of the
+head op starts both window halves afresh, and the model follows the changed
+RTL. The run now ends with no error and no deadlock, 875,969 states and
+5,202,661 rules fired in 169 s.
 
 Counterexample: window half kept across a wrap of the slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window owner (``window_slot`` in ``vlsu_head``) is a slot number, and a
-half is started afresh only when the merge target's slot differs from it. When
-a load leaves the window while the other 31 slots hold ops that are not loads,
-the head pointer moves to the tail, whose slot is the leaving load's own. The
-owner does not change, so ``half_used`` keeps the old load's halves. The next
-load is given that same slot once the old one completes, and its first line
-is merged into the old contents instead of replacing them.
+The window owner (``window_slot`` in ``vlsu_head``) is a slot number, and the
+RTL started a half afresh only when the merge target's slot differed from it.
+When a load leaves the window while the other 31 slots hold ops that are not
+loads, the head pointer moves to the tail, whose slot is the leaving load's
+own. The owner did not change, so ``half_used`` kept the old load's halves.
+The next load is given that same slot once the old one completes, and its
+first line was merged into the old contents instead of replacing them.
 
 In the model (two slots) the trace is: a three-line load in slot 0, a store in
 slot 1, the load's lines answered (one of them with a fault, so the load
@@ -137,10 +136,30 @@ At the ports, with 32 slots:
 #. Dispatch load C with the same fields at ``disp_addr`` 0x2000. It takes slot
    0 again and sends tag 0x00 on port 0. Return its line with every byte 0x55.
 #. Expected: C writes 32 bytes of 0x55 and completes ``ok``. The RTL's window
-   half 0 was not started afresh, so C's bytes are 0xAA OR 0x55 = 0xFF.
+   half 0 was not started afresh, so C's bytes were 0xAA OR 0x55 = 0xFF.
 
-The same happens when A leaves on a fault (no register written), as in the
+The same happened when A left on a fault (no register written), as in the
 model's trace.
+
+The fix is in ``vlsu_head``: an advance of the head op now starts both halves
+afresh, whatever the target's slot. This changes the behaviour only when the
+next load has the leaving load's slot, since in every other advance the slot
+compare already started the halves afresh. The bench run ``test=slots``
+repeats the case at the ports, with the bench's memory data in place of 0xAA
+and 0x55, once with A completing ``ok`` and once with A leaving on a fault of
+its second line after its first line merged. The new load's register is
+checked against the reference model. On the RTL before the change the run
+failed in the first case:
+
+.. code-block:: text
+
+   BENCH FAIL test slots cycle 13457 time 15824844: VRF port 0 pdst 25 data
+   f7d7ffdffdf3afbefdff9bffeee6fffffe3dfefd7f7f36ff6deff7effbe779cf, expected
+   d6d6a7ce3c73aa9cfd9a9a6feac0f3fcec31fef9777616a865cfd3ee63e56909 (op 3040
+   addr 000000002000 pred ffffffff esize 0 N 1 ff 0 register 0 clear 32)
+
+Run on its own, the fault case failed in the same way, in the 16 bytes that
+A's merged line shares with C's.
 
 Decisions where the specification is silent
 -------------------------------------------
@@ -195,9 +214,8 @@ is not there. To stay within five minutes it runs with:
   line 1. Empty and illegal ops, two-line plain loads and the other
   first-fault shapes are not run.
 
-With every shape (and ``FRESH_ON_ADVANCE`` set) the run reached the
-five-minute limit after 2.84 million states, with 463,015 still queued and no
-error up to then. It is not a pass.
+With every shape the run reached the five-minute limit after 2.84 million
+states, with 463,015 still queued and no error up to then. It is not a pass.
 
 Broken variants
 ---------------
@@ -221,3 +239,7 @@ Broken variants
    * - pipeline
      - the request port masks line 0 at the push only, not at its output
      - request transferred under a stale first-fault mask
+   * - pipeline
+     - an advance keeps the window halves when the next load has the leaving
+       load's slot, the RTL's rule before the fix
+     - window half merges lines of two ops

@@ -187,9 +187,11 @@ module vlsu_head (
   end
 
   // WINDOW HALVES
-  // The first write of an op into a half replaces the old contents.
+  // The first write of an op into a half replaces the old contents. When
+  // the slots wrap, the next load can take the leaving load's slot, so the
+  // target keeps its slot number and an advance starts both halves afresh.
 
-  assign new_target = target != window_slot;
+  assign new_target = advance || target != window_slot;
   assign half_write = bypass | read_data_valid;
   assign fresh = new_target ? 2'b11 : ~half_used;
 

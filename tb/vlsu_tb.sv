@@ -2218,10 +2218,70 @@ module vlsu_tb;
       fail($sformatf("bench: only %0d of 3 wrap cases reached their slot and timing", reached));
   endtask
 
+  // Slot reuse with an empty window: a load in slot 0 leaves while slots 1
+  // to 31 hold illegal ops, so the head moves to the tail in slot 0, and the
+  // next load in slot 0 merges a line into the window half that the old load
+  // used. The old load leaves with its register written, or on a fault of
+  // its second line after its first line merged. The new load's register is
+  // judged by the scoreboard against the reference model.
+  task automatic reuse_cases();
+    directed_t d;
+    int old_id;
+    int new_id;
+    int reached;
+    bit differs;
+    logic [5:0] offset;
+    logic [7:0] old_byte;
+    logic [7:0] new_byte;
+    logic [47:0] old_addr [2] = '{48'h0000_0000_1000, 48'h0000_0000_3030};
+    logic [47:0] new_addr [2] = '{48'h0000_0000_2000, 48'h0000_0000_4020};
+    fixed_latency = 4;
+    out_of_order = 0;
+    fault_pct = 0;
+    reached = 0;
+    for (int faulted = 0; faulted < 2; faulted++) begin
+      fill_to_slot(0);
+      old_id = next_id;
+      new_id = next_id + 32;
+
+      // The old load's lines return once every illegal op is in
+      d = make_op(KIND_LOAD, old_addr[faulted], 32'hFFFF_FFFF, 0, 0, 0);
+      d.latency = {16'd0, 16'd90, 16'd80};
+      d.fault = {2'd2, faulted ? 2'd3 : 2'd2, 2'd2};
+      directed_q.push_back(d);
+      for (int n = 0; n < 31; n++)
+        directed_q.push_back(make_op(3, 48'h0000_0BAD_0000, 32'hFFFF_FFFF, 0, 0, 0));
+      d = make_op(KIND_LOAD, new_addr[faulted], 32'hFFFF_FFFF, 0, 0, 0);
+      d.fault = {2'd2, 2'd2, 2'd2};
+      directed_q.push_back(d);
+      drain();
+
+      // An old byte in the new load's half that an OR would show
+      differs = 0;
+      for (int b = 0; b < 32; b++) begin
+        offset = new_addr[faulted][5:0] + 6'(b);
+        old_byte = memory_byte(seed, {old_addr[faulted][47:6], offset});
+        new_byte = memory_byte(seed, new_addr[faulted] + 48'(b));
+        if (offset >= old_addr[faulted][5:0] && (old_byte | new_byte) != new_byte)
+          differs = 1;
+      end
+      if (!differs)
+        fail("bench: slot reuse case has no old byte that would change the new load's data");
+      if (o_status[ring(old_id)] != (faulted ? STATUS_FAULT : STATUS_OK) || o_status[ring(new_id)] != STATUS_OK)
+        fail($sformatf("bench: slot reuse case %0d ended with status %0d and %0d", faulted, o_status[ring(old_id)], o_status[ring(new_id)]));
+      if (o_slot[ring(old_id)] == 0 && o_slot[ring(new_id)] == 0 && o_accept[ring(new_id - 1)] < o_last_resp[ring(old_id)])
+        reached++;
+    end
+    $display("slot reuse: %0d of 2 cases left slot 0 with 31 illegal ops behind and reused it", reached);
+    if (reached < 2)
+      fail($sformatf("bench: only %0d of 2 slot reuse cases reached their slot and timing", reached));
+  endtask
+
   task automatic test_slots();
     result_buffer_cases();
     drop_cases();
     wrap_cases();
+    reuse_cases();
     run_ops(GEN_MIX, 200, 0);
     drain();
   endtask

@@ -2,7 +2,6 @@ const
   SLOTS: 2;
   SEQS: 4;            -- op numbers, modulo
   PICKS: 4 * SLOTS;   -- responses a return port can carry: slot, upper, fault
-  FRESH_ON_ADVANCE: false;   -- the head op leaving also starts both window halves afresh
   BAD_CASE: 0;        -- nonzero enables one broken rule of the block
   ALL_SHAPES: false;  -- every op shape, or the reduced set of shape_chosen
   INPUT_GAPS: false;  -- dispatch may pause, and the crossbar may refuse the head op
@@ -730,7 +729,9 @@ begin
   end;
 
   -- window halves
-  new_target := target != o.window_slot | (FRESH_ON_ADVANCE & advance);
+  -- An advance starts both halves afresh, because the next load can take
+  -- the leaving load's slot when the slots wrap.
+  new_target := (advance & BAD_CASE != 2) | target != o.window_slot;
   for port: port_t do
     fresh[port] := new_target | !o.half_used[port];
     if bypass[port] then

@@ -33,6 +33,9 @@ expect model/murphi/l1d_messages.m "request transferred under a stale first-faul
 expect model/murphi/l1d_messages.m "deadlock" BAD_CASE=2
 
 # The request port masks line 0 at the push only, not at its output.
-expect model/murphi/pipeline.m "request transferred under a stale first-fault mask" BAD_CASE=1 FRESH_ON_ADVANCE=true
+expect model/murphi/pipeline.m "request transferred under a stale first-fault mask" BAD_CASE=1
+
+# An advance keeps the window halves when the next load has the leaving load's slot.
+expect model/murphi/pipeline.m "window half merges lines of two ops" BAD_CASE=2
 
 exit $result
