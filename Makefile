@@ -2,10 +2,12 @@ REV ?= a0
 BUILD_DIR ?= build/vlsu_$(REV)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 REGS_PER_PASS ?=
-OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+# Thread count of every flow stage. Results repeat exactly at a given count.
+THREADS ?= 8
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME = /usr/bin/time -f "%e s, %M kB" -o
 
-export REV BUILD_DIR RTL_FILES REGS_PER_PASS
+export REV BUILD_DIR RTL_FILES REGS_PER_PASS THREADS
 
 .PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
 

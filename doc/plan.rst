@@ -287,7 +287,9 @@ Clocking
 ``clk`` and ``pclk`` are asynchronous. ``clk`` enters at the south-west corner. A
 placed trunk on M6 and M7 runs to the centre of the register mass and feeds a
 balanced tree. The specification caps insertion at 350 ps and skew at 80 ps
-over every clock pin of ``clk``, macros included. We plan 300 and 60. The
+over every clock pin of ``clk``, macros included. We plan 300 and 60. Leaves
+that arrive more than 50 ps before the latest sink get delay buffers in front,
+because routing has moved the early end by up to 20 ps (runs a0-10, a0-11). The
 farthest sink, at the north-east corner, is about 330 um of Manhattan distance
 from the clock pin.
 
@@ -351,8 +353,10 @@ Budgets that the limits leave open are set as follows.
 Hold at macro inputs. There are 2,080 macro inputs that need hold: 264 on each
 fakeram7_64x256, 144 on each fakeregfile_128x64 and 104 on each
 fakeregfile_32x46. Each needs 50 ps of hold plus 10 ps of uncertainty against
-about 30 ps of flop clock-to-output at the fast corner. The first clock tree
-decides between an earlier macro clock tap and delay cells.
+about 30 ps of flop clock-to-output at the fast corner. The macros are clocked
+at the registers' middle arrival and hold at their inputs is met by hold
+buffers, since the need (12 to 63 ps at seven of the ten macros in run a0-10)
+is larger than any lead that the skew limit leaves.
 
 Resets, modes and scan
 ----------------------
@@ -373,7 +377,9 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's
 supply pins. M8 and M9 belong to the chip. Straps cross each macro to reach its
-M4 supply pins. Static IR drop must stay within 3% per rail, measured from the
+M4 supply pins. Over the register files (128x64 and 32x46) the M5 straps are at
+2.16 um instead of 5.4 um, because their supply pins are short and draw several
+milliwatts each (run a0-11). Static IR drop must stay within 3% per rail, measured from the
 block's supply pins, with the macros at 6, 3 and 1 mW. The block is one level,
 so the full 3% is its own.
 

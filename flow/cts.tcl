@@ -598,6 +598,77 @@ if {$step eq "taps"} {
     detailed_placement
   }
 
+  # LEAF PADDING
+  # After the levels, the registers of the ungated tree alone still spread
+  # over 48 ps, and every clk sink over 77 ps, with placement parasitics on
+  # the bab9c64 placement. Routing moved the early end of run a0-10 another
+  # 20 ps earlier. A leaf buffer or macro tap whose earliest sink arrives
+  # more than 50 ps before the latest of all gets delay buffers in front of
+  # it, as many as keep its own latest sink no later than the latest of all.
+  # Two passes, each from fresh arrivals.
+  set window 50.0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+
+    # Sinks by the buffer that drives them
+    set leaves {}
+    set latest_all 0.0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          continue
+        }
+        if {[regexp {^(BUF|ICG|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
+        lappend sinks $iterm
+      }
+      if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
+      set times {}
+      foreach iterm $sinks {
+        set time [pin_arrival [sta_pin $iterm]]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+      if {![llength $times]} continue
+      set times [lsort -real $times]
+      lappend leaves [list $driver [lindex $times 0] [lindex $times end]]
+      set latest_all [expr {max($latest_all, [lindex $times end])}]
+    }
+
+    set floor [expr {$latest_all - $window}]
+    set padded 0
+    set pads 0
+    foreach leaf $leaves {
+      lassign $leaf driver earliest latest
+      if {$earliest >= $floor} continue
+      set count [expr {min(int(ceil(($floor - $earliest) / 14.0)), int(floor(($latest_all - $latest) / 14.0)))}]
+      if {$count <= 0} continue
+      set input [$driver findITerm A]
+      set source [$input getNet]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_buffer "clk_pad_${pass}_$pads"]
+        set output [odb::dbNet_create $block "clk_pad_${pass}_${pads}_out"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set source $output
+        incr pads
+      }
+      $input disconnect
+      $input connect $source
+      incr padded
+    }
+    puts [format "cts: padding pass %d, latest sink %.1f ps, %d leaves from below %.1f ps get %d delay buffers" $pass $latest_all $padded $floor $pads]
+    detailed_placement
+  }
+
   detailed_placement
   check_placement
   global_connect

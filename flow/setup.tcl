@@ -5,7 +5,7 @@ set libdir $platform/lib/NLDM
 set lefdir $platform/lef
 file mkdir $build
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # OUTLINE
 # Core size in um, fixed at RTL freeze. The frozen RTL synthesises to

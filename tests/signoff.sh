@@ -41,8 +41,9 @@ fi
 
 # SIGN-OFF AND OWN CHECKS SIDE BY SIDE
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run (then commit it).
-# The sign-off run takes 8 cores; the own checks one or two.
-signoff run signoff/vlsu.toml -D rev="$rev" -j 8 ${SIGNOFF_ARGS:-} --out "build/signoff/vlsu-$rev" > "$logs/signoff.log" 2>&1 &
+# The sign-off run takes THREADS cores (8 unless set); the own checks one or
+# two.
+signoff run signoff/vlsu.toml -D rev="$rev" -j "${THREADS:-8}" ${SIGNOFF_ARGS:-} --out "build/signoff/vlsu-$rev" > "$logs/signoff.log" 2>&1 &
 signoff_job=$!
 step scan-sim make scan-sim-final
 step xprop make xprop
