@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it. Each finding below has its failing case,
 its severity, the fix that went into the plan or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their ``+test``
-argument.
+argument. Rows from DR-21 on are cases that the protocol models and the layout
+runs showed later.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +190,50 @@ design. None needed a design change.
        transfers.
      - ``empty`` (loop tails, three-line images, all-zero loads and stores,
        also under VRF backpressure and after a reset)
+   * - DR-21
+     - A load leaves the window while the other 31 slots hold non-loads, and
+       the next load takes its slot. Its first lines are ORed into the old
+       load's window halves (found by the pipeline model, doc/models.rst).
+     - serious
+     - An advance of the head starts both halves afresh (RTL change, commit
+       76537ea).
+     - ``slots`` (reuse phase: the leaving load completes ``ok`` or leaves on
+       a fault), ``make model`` (pipeline model), ``make test-model`` (the old
+       rule is rejected)
+   * - DR-22
+     - The reset synchronisers power up at random in simulation, and the
+       checks that are disabled by ``rst`` alone fire on the first edges.
+     - minor
+     - Each check waits until reset has been applied once (simulation only).
+     - ``tests/cases/intake_slots_overflow.sh`` (10 seeds quiet, two bad
+       inputs caught)
+   * - DR-23
+     - A select of the window load fans out to 1,024 inputs. One buffer of
+       the placer drove 107 of them over 125 um of M2 and M3, and the routed
+       slew reached 322 ps at FF (run a0-10).
+     - serious
+     - Nets of more than 32 loads are split by position at placement, each
+       group behind its own buffer.
+     - signoff ``electrical``, run a0-11
+   * - DR-24
+     - The register files draw 5.7 to 7.8 mW each through one or two M5
+       straps, and the static drop at the payload file reached 3.19% (run
+       a0-10).
+     - serious
+     - M5 straps at 2.16 um over the register files.
+     - signoff ``ir``, run a0-11
+   * - DR-25
+     - Clocked 15 ps ahead for hold, the macros came out up to 19 ps earlier
+       again after routing, and clk skew was 85.8 ps (run a0-10).
+     - serious
+     - Macros aim at the registers' middle, gates over 500 registers are
+       split, and leaves more than 50 ps ahead of the latest sink get delay
+       buffers.
+     - ``make check-clock``, run a0-11
+   * - DR-26
+     - The specification said that a first-fault load waits for both request
+       ports to be empty, and the RTL holds it in the crack register until
+       both ports are idle (found while writing the models).
+     - minor
+     - The specification states the RTL's rule.
+     - message and pipeline models (doc/models.rst)

@@ -363,8 +363,11 @@ latency, and with REGS_PER_PASS registers made per crossbar pass (read from
 - Single-register loads of one or two lines are accepted and completed one per
   cycle, in steady state.
 - Four-register loads run one per ``8 / REGS_PER_PASS`` cycles.
-- A first-fault load waits until both request ports are empty before its
-  requests are offered, so first-fault loads don't overlap each other.
+- A first-fault load is held in the crack register until both request ports
+  are idle, so first-fault loads don't overlap each other and the op after a
+  first-fault load waits for it. With every ready input high its requests are
+  offered on empty ports. Under a low ready they can queue behind an older
+  op's stalled request.
 - An op that is uncontended ends its VRF writes at most 7 cycles after the cycle
   of its last response. Uncontended means that all its lines arrive while it is
   the oldest op not yet aligned, no line of an older op waits in the block, and

@@ -175,8 +175,8 @@ Decisions where the specification is silent
   queue behind an older op's stalled request. The message model uses the
   specification's rule and the pipeline model the RTL's. The two agree when
   every ready input is high, the condition of the Performance section, and
-  both keep one first-fault state per op. The specification's sentence
-  should say which is meant.
+  both keep one first-fault state per op. The specification now states the
+  RTL's rule (Performance section).
 - A clear never acts on another op's requests. Checked as: a cut mask only on
   a request of the op whose fault cleared it, and line 0 of a first-fault op
   offered only while that op holds the crack register.
