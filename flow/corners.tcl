@@ -99,3 +99,14 @@ proc report_corners {stage} {
       [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
   }
 }
+
+# Slew and capacitance repair with scan_en free. scan_en is constant in the
+# functional mode, and repair_design leaves a constant net alone, so its
+# tree of 10,000 loads was repaired only after placement, with placement
+# parasitics. Routed, it reached 520 ps at SS against the 320 ps limit (run
+# a0-11).
+proc repair_design_with_scan {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -696,7 +696,7 @@ if {$step eq "repair"} {
   # barred with the fractional drives; they are freed for hold, where one
   # gives the delay of three small buffers.
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_design
+  repair_design_with_scan
   repair_timing -setup -repair_tns 100
   set before [llength [get_cells -quiet hold*]]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 20

@@ -101,7 +101,7 @@ if {$step eq "repair"} {
   # Slew and capacitance keep 5% from the Liberty limits: in run a0-09 the
   # sign-off found 33 pins at FF up to 5.6 ps (under 2%) over, on one
   # placement buffer, where this repair had found one violation.
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design_with_scan -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   repair_timing -setup -repair_tns 100
 

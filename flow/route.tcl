@@ -83,7 +83,7 @@ if {$step eq "global"} {
   # nets are routed again incrementally.
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   global_route -start_incremental
-  repair_design
+  repair_design_with_scan
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 5 -max_buffer_percent 20
   detailed_placement -max_displacement {1000 250}
