@@ -8,9 +8,11 @@ The commit is the one whose files the run used.
 
 RTL freeze: the RTL of commit 152a04d is frozen, and 37d433f derives the outline
 from its synthesis (doc/plan.rst, Sizes). Runs from a0-08 on use it; a later RTL
-change needs a reason from a report, a review or a failing test. One such change
+change needs a reason from a report, a review or a failing test. Two such changes
 so far: 1648520 removes the crossbar's constant port register, for the sign-off
-``rtl`` check (run a0-09).
+``rtl`` check (run a0-09), and 76537ea starts a reused slot's window afresh,
+for a fault that the pipeline model found (run a0-11). c823404 changes
+assertions only.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +135,16 @@ so far: 1648520 removes the crossbar's constant port register, for the sign-off
      - 0 (router, signoff)
      - 72,426 cells
 
+   * - a0-11 fixes at the cause of a0-10's misses, one uninterrupted run
+     - 6039311
+     - GDS; whole signoff run
+     - +4.5 (signoff)
+     - 0.0
+     - +0.6 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 74,801 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -140,5 +152,9 @@ Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-06 clock levels and the judged global route <a0-06-clock-levels.rst>`_,
 `a0-07 first full pass <a0-07-first-pass.rst>`_,
 `a0-08 frozen netlist to detailed route <a0-08-frozen-route.rst>`_,
-`a0-09 first whole sign-off <a0-09-whole-signoff.rst>`_ and
-`a0-10 RTL to GDS with the timing ECO <a0-10-eco-signoff.rst>`_.
+`a0-09 first whole sign-off <a0-09-whole-signoff.rst>`_,
+`a0-10 RTL to GDS with the timing ECO <a0-10-eco-signoff.rst>`_, and for
+a0-11 `the whole run <a0-11-signoff.rst>`_, `select nets
+<a0-11-select-net.rst>`_, `static drop <a0-11-static-drop.rst>`_, `clock skew
+<a0-11-clock-skew.rst>`_ and `bench and protocol models
+<a0-11-bench-models.rst>`_.
