@@ -221,33 +221,62 @@ Element i is active when ``disp_pred[i * E]`` is set. The other predicate bits
 are not used. Byte ``o`` of the memory image is active when its element is
 active, so an element's N registers share one predicate bit.
 
+In revision b0, ``disp_esize`` 4 gives E = 16. A register then holds two
+elements, and element i of register r lies at ``o = (i * N + r) * 16`` by the
+same rule. A load-and-replicate-quadword (kind 2, N = 1)
+is the one exception to the image rule. Its memory image is the 16 bytes from
+``disp_addr`` on, its elements are those of the first 16 vector bytes (i below
+16 / E), and its result is described under Load results. Kinds 0 and 2 are
+both loads, and every rule for a load applies to a replicate.
+
 Legality
 ~~~~~~~~
 
 An op is illegal, and completes with ``rob_status`` = ``illegal``, if any of
-these holds in revision a0:
+these holds. Revision b0 makes the quadword encodings legal, and revision a0
+keeps them illegal so that b0 needs no new pin.
 
-- ``disp_kind`` is 2 or 3;
-- ``disp_esize`` is 4 or more;
-- ``disp_ff`` is set and the op is a store or has N above 1.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
-An illegal op sends no request and writes no register. Revision a0 completes
-the quadword encodings (``disp_kind`` 2 and ``disp_esize`` 4) as illegal, so
-that the next revision keeps every pin.
+   * - encoding
+     - a0
+     - b0
+   * - ``disp_kind`` 3
+     - illegal
+     - illegal
+   * - ``disp_kind`` 2 (load-and-replicate-quadword)
+     - illegal
+     - legal if N is 1 and the first-fault flag is clear
+   * - ``disp_esize`` 4 (16-byte elements), load or store
+     - illegal
+     - legal
+   * - ``disp_esize`` 5 to 7
+     - illegal
+     - illegal
+   * - ``disp_ff`` set, and the op is a store or has N above 1
+     - illegal
+     - illegal
+
+An illegal op sends no request and writes no register. Chicken bit ``NO_FF``
+is applied before these rules, so a replicate with ``disp_ff`` set is legal in
+b0 while ``NO_FF`` is set.
 
 Cracking
 --------
 
 The op touches every 64-byte line that holds a byte of its memory image: one to
-three lines, ascending in address. Line L has the byte mask ``M[L]``, with bit b
+three lines, in image order. The line after line L is L + 1 modulo 2 ** 42, so
+an image that wraps at 2 ** 48 keeps its order. Line L has the byte mask ``M[L]``, with bit b
 set when byte b of the line is an active byte of the image.
 
 - A line whose mask is empty is not requested.
 - Line L goes to request port ``P = L[0]`` (address bit 6), so all requests to
   one line use one port.
 - ``l1d_reqP_tag`` is ``{2'b00, slot[4:0], j}``. The slot is the op's slot number,
-  0 to 31, and j is 1 only for the upper of two lines of one op's image on one
-  port, whether or not the lower one is requested.
+  0 to 31, and j is 1 only for the later, in image order, of two lines of one
+  op's image on one port, whether or not the earlier one is requested.
   The L1D needs no meaning of the tag; it returns it.
 - ``l1d_reqP_store`` is set for a store. A store's requests carry address and
   mask only.
@@ -255,7 +284,7 @@ set when byte b of the line is an active byte of the image.
   cleared when the transfer happens.
 
 Each port carries its requests in op order, and an op's requests on one port in
-ascending address. The order between the two ports is free. A tag is never
+image order. The order between the two ports is free. A tag is never
 reused on a port before its response has returned. A slot is given to a new
 op only after its old op has completed, and the new op starts with an empty
 aligner window, so none of the old op's returned bytes reach its registers.
@@ -287,7 +316,14 @@ For a load that completes ``ok``, byte j of register r is
 - zero otherwise.
 
 ``c`` is 32 except for a first-fault load that saw a fault beyond its first
-active element. Register r goes to ``disp_pdst[7r+6:7r]`` on VRF write port
+active element.
+
+A load-and-replicate-quadword (revision b0) makes one register. Byte j of it
+is image byte ``q = j % 16`` if element ``q / E`` is active, and zero
+otherwise, so both 16-byte halves of the register are equal. Only
+``disp_pred[15:0]`` is used, at bits ``i * E``.
+
+Register r goes to ``disp_pdst[7r+6:7r]`` on VRF write port
 ``r % 2``. Each port writes in op order, and an op's registers on one port in
 ascending r. A load that completes ``fault`` writes no register.
 
@@ -328,6 +364,10 @@ element is the lowest active element ``f``. Its vector bytes ``f * E`` to
 ``f * E + E - 1`` are always requested. With N = 1 the vector byte and the image
 offset are equal, and the image spans at most two lines.
 
+In revision b0 a first-fault load can have 16-byte elements. Then f is 0 or 1,
+and either element can span two lines (element 0 at line offsets 49 to 63,
+element 1 at 33 to 47), so a fault on either line can decide it.
+
 A faulting response of a first-fault load is judged by its line's image bytes,
 the range ``[lo, hi)`` of offsets that the line holds.
 
@@ -363,6 +403,8 @@ latency, and with REGS_PER_PASS registers made per crossbar pass (read from
 - Single-register loads of one or two lines are accepted and completed one per
   cycle, in steady state.
 - Four-register loads run one per ``8 / REGS_PER_PASS`` cycles.
+- In revision b0 the same figures hold for 16-byte elements, and a
+  load-and-replicate-quadword counts as a single-register load.
 - A first-fault load is held in the crack register until both request ports
   are idle, so first-fault loads don't overlap each other and the op after a
   first-fault load waits for it. With every ready input high its requests are
@@ -397,7 +439,7 @@ nothing; such a read returns zero.
    * - 0x004
      - ``VERSION``
      - RO
-     - 0x0000_00A0 in revision a0
+     - 0x0000_00A0 in revision a0, 0x0000_00B0 in revision b0
    * - 0x008
      - ``CONFIG``
      - RO

@@ -133,8 +133,8 @@ Memories
    * - op payload
      - fakeregfile_32x46, 1R1W
      - 2
-     - row = op slot; predicate, destinations, ROB id, element size, structure
-       count, start offset, kind and flags (92 bits)
+     - row = op slot; predicate, destinations, element size and structure
+       count (64 of 92 bits)
      - one write at intake, one read for the head op
 
 A micro-op on a port is ``{slot, j}``, so the micro-op table uses 64 of its 128
@@ -388,3 +388,107 @@ Timing across levels
 
 The block is one flat level with no hardened partition, so flat timing across a
 hierarchy does not apply. Sign-off times the flat layout.
+
+Revision b0
+-----------
+
+Revision b0 is the final RTL drop of this block. It adds 16-byte elements for
+structure loads and stores (``disp_esize`` 4) and load-and-replicate-quadword
+(``disp_kind`` 2), which a0 completes as illegal. The interface specification
+gives the rules for both revisions. b0 keeps every port, every macro, the
+pipeline, the pacing and the latency of a0.
+
+Function
+~~~~~~~~
+
+With 16-byte elements a 256-bit register holds two elements, and element i
+of register r comes from image offset ``(i * N + r) * 16``. The image is still
+``32 * N`` bytes, so an op still touches one to three lines and a four-register
+load still runs one every two cycles. The crossbar formula is unchanged, with
+one more element size.
+
+A replicate is a one-register load whose image is 16 bytes. Its request masks
+are those of an N = 1 load with the predicate cleared above byte 15, and its
+result is the lower 16 bytes of that load's register, copied into both halves.
+It paces as a one-register op. The 16-byte image crosses a line boundary at
+line offsets 49 to 63, so it can still use both request ports.
+
+A first-fault load with 16-byte elements works as any other. Its first
+active element is 0 or 1, and a clear point is 16 or 32.
+
+Changes by unit
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - change
+   * - crack (D1)
+     - legality of both revisions' encodings; the image shapes for E = 16 at
+       N = 1 to 4 and the 16-byte replicate image; first-fault judgement at
+       16-byte granularity
+   * - op slot fields
+     - element size as three bits and a replicate flag, where the fault path,
+       the keep mask and the crossbar read them; the op payload has 28 spare
+       bits, so no macro changes
+   * - crossbar (R3)
+     - E = 16 sources for each register and byte lane, and the replicate
+       source (lane j takes lane ``j % 16``) in register 0
+   * - keep mask
+     - active bytes by 16-byte element; for a replicate, lane j follows lane
+       ``j % 16``
+   * - APB
+     - ``VERSION`` reads 0x0000_00B0
+
+Over the 128 output bytes of the four registers the crossbar has 784 distinct
+sources in a0. E = 16 and replicate add 108 (92 and 16), at most three to any
+byte, since most E = 16 sources equal one that a smaller element size already
+uses. That is 14% more crossbar inputs, in the same byte-lane columns. The
+widest byte (register 0, lane 31) goes from 13 sources to 16, register 0 being
+the only one that sees every element shape. E = 16 sources lie at most 48
+bytes from their output lane, closer than those of 1-byte elements (93) and
+8-byte elements (72), so b0 adds select depth and no longer wires.
+
+Size and layout
+~~~~~~~~~~~~~~~
+
+b0 must fit a0's outline at about 48% utilization. Utilization is measured as
+for a0, by synthesis cell area over the core less the macros, when the
+floorplan is made. The core less macros is 18,131.6 um2, so 48% is 8,703 um2,
+637 um2 (7.9%) above a0's current 8,066 um2 (44.5%). We take 48% as b0's
+ceiling, which its floorplan check holds. The added crossbar sources are 864
+select inputs (108 sources of 8 bits). At about one cell each (the netlist
+averages 0.119 um2 a cell) they add about 100 um2, plus select decode, the
+split rules and the keep mask. We therefore expect b0 well under the ceiling,
+and the trial synthesis of the patched RTL gives the figure.
+
+b0 has its own run record with WNS, TNS, utilization and SLVT share beside
+a0's, and make builds its hand-off views (GDS, LEF, Liberty at three corners,
+netlist, SPEF, SDC of each mode, pin order) as for a0. The SLVT limit (25% of
+cells) holds for b0 on its own, since its added select depth is in the stage
+with the least slack.
+
+b0 is built by a script on a0's final database. The script takes a0's die and
+core, its rows, pin shapes and pin order, macro places and orientations, and
+rebuilds the same power grid, and then implements b0's netlist in that
+floorplan with a0's constraints and budgets. Its sign-off configuration
+includes the same locked limits, and its ``[frozen]`` table starts from a0's
+final database and keeps ports, pins, pin order and outline. The macro
+placement is held by a short script that lists both revisions' pins and macros
+and compares them.
+
+The b0 RTL is a patch set in ``eco/b0`` that make applies to a copy of a0's
+sources, so a0's RTL, bench and scripts stay as they are and make still
+rebuilds a0 exactly.
+
+Risks
+~~~~~
+
+- The crossbar's select tree grows at its widest bytes (register 0, lanes 16
+  to 31), in the stage with the least slack after the rotator.
+- Four points more utilization in the same columns raises congestion there.
+  Global route is judged before any detailed route.
+- The clock tree and hold buffers are rebuilt for b0's registers, so b0's
+  skew and hold figures are its own and are not carried over from a0.
