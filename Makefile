@@ -9,7 +9,7 @@ TIME = /usr/bin/time -f "%e s, %M kB" -o
 
 export REV BUILD_DIR RTL_FILES REGS_PER_PASS THREADS
 
-.PHONY: synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
+.PHONY: compare-floorplan test-compare-floorplan views synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -17,12 +17,62 @@ scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
 
+ifeq ($(REV),a0)
+SOURCES =
+RTL_DIR = rtl
+SIGNOFF_CONFIG = signoff/vlsu.toml
+
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl
 	mkdir -p $(BUILD_DIR)
 	$(TIME) $(BUILD_DIR)/1_synth.time yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl constraints/vlsu.func.sdc
 	$(TIME) $(BUILD_DIR)/2_floorplan.time $(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan.tcl
+else
+# REVISION B0 AND LATER
+# a0's sources with eco/REV's patches applied to a copy. The floorplan is
+# copied from a0's database after its power grid, so both revisions share
+# outline, rows, pins, macros and grid.
+SOURCE_DIR = build/src_$(REV)
+SOURCES = $(SOURCE_DIR)/applied
+RTL_DIR = $(SOURCE_DIR)/rtl
+SIGNOFF_CONFIG = signoff/vlsu_$(REV).toml
+FROZEN_DB ?= build/vlsu_a0/4_pdn.odb
+export FROZEN_DB
+
+# b0's own target: at most 48% base utilization in a0's outline
+export BASE_UTILIZATION_MAX = 0.48
+
+$(SOURCES): eco/apply.sh $(wildcard eco/$(REV)/*.patch) $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv)
+	eco/apply.sh $(REV) $(SOURCE_DIR)
+	touch $@
+
+$(BUILD_DIR)/1_synth.v: $(SOURCES) flow/synth.tcl
+	mkdir -p $(BUILD_DIR)
+	$(TIME) $(BUILD_DIR)/1_synth.time env RTL_FILES="$$(LC_ALL=C ls $(RTL_DIR)/*.sv | tr '\n' ' ')" yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan_frozen.tcl constraints/vlsu.func.sdc $(FROZEN_DB)
+	$(TIME) $(BUILD_DIR)/2_floorplan.time $(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan_frozen.tcl
+
+build/vlsu_a0/4_pdn.odb:
+	$(MAKE) REV=a0 BUILD_DIR=build/vlsu_a0 pdn
+
+build/vlsu_a0/6_final.odb:
+	$(MAKE) REV=a0 BUILD_DIR=build/vlsu_a0 gds
+
+# Outline, pins (name, layer, shape) and macros (place, orientation) of both
+# revisions' final databases, line by line
+compare-floorplan: build/vlsu_a0/6_final.odb $(BUILD_DIR)/6_final.odb flow/list_floorplan.tcl
+	env LIST_DB=build/vlsu_a0/6_final.odb LIST_OUT=$(BUILD_DIR)/floorplan_a0.txt $(OPENROAD) -log $(BUILD_DIR)/floorplan_a0.log flow/list_floorplan.tcl
+	env LIST_DB=$(BUILD_DIR)/6_final.odb LIST_OUT=$(BUILD_DIR)/floorplan_$(REV).txt $(OPENROAD) -log $(BUILD_DIR)/floorplan_$(REV).log flow/list_floorplan.tcl
+	diff $(BUILD_DIR)/floorplan_a0.txt $(BUILD_DIR)/floorplan_$(REV).txt
+
+# The comparison must fail when one macro has moved by a site.
+test-compare-floorplan: build/vlsu_a0/6_final.odb $(BUILD_DIR)/6_final.odb flow/list_floorplan.tcl
+	env LIST_DB=build/vlsu_a0/6_final.odb LIST_OUT=$(BUILD_DIR)/floorplan_a0.txt $(OPENROAD) -log $(BUILD_DIR)/floorplan_a0.log flow/list_floorplan.tcl
+	env LIST_DB=$(BUILD_DIR)/6_final.odb LIST_CASE=tests/cases/macro_moved.tcl LIST_OUT=$(BUILD_DIR)/floorplan_case.txt $(OPENROAD) -log $(BUILD_DIR)/floorplan_case.log flow/list_floorplan.tcl
+	! diff $(BUILD_DIR)/floorplan_a0.txt $(BUILD_DIR)/floorplan_case.txt
+endif
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl
 	$(TIME) $(BUILD_DIR)/3_scan.time $(OPENROAD) -log $(BUILD_DIR)/3_scan.log flow/scan.tcl
@@ -59,10 +109,30 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/layout_image.py
 	env DB=$(BUILD_DIR)/5_place.odb DEF=$(BUILD_DIR)/5_place.def $(OPENROAD) flow/def.tcl > /dev/null
 	klayout -zz -rd layout=$(BUILD_DIR)/5_place.def -rd png=$@ -rd lefs=$(LEFS) -r flow/layout_image.py
 
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty at three corners, netlist, SPEF, the SDC of each
+# mode and the pin order, all from the final database. The kit has one set of
+# extraction rules, so the three SPEF files are one extraction.
+VIEWS_DIR = build/views/$(REV)
+
+views: $(BUILD_DIR)/6_final.gds flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell constraints/vlsu.func.sdc > $(VIEWS_DIR)/vlsu_$(REV)_view.sdc
+	env VIEW_STEP=lef VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/lef.log flow/views.tcl
+	env VIEW_STEP=pins VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/pins.log flow/views.tcl
+	for corner in SS TT FF; do \
+	  env VIEW_CORNER=$$corner VIEW_STEP=lib VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/lib_$$corner.log flow/views.tcl || exit 1; \
+	  cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/vlsu_$(REV)_$$corner.spef; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/vlsu_$(REV).gds
+	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/vlsu_$(REV).v
+	cp constraints/vlsu.func.sdc $(VIEWS_DIR)/vlsu_$(REV).func.sdc
+	cp constraints/vlsu.shift.sdc $(VIEWS_DIR)/vlsu_$(REV).shift.sdc
+
 # OWN CHECKS
 
-xprop:
-	XPROP_WORK=$(BUILD_DIR)/xprop tests/xprop/run.sh
+xprop: $(SOURCES)
+	XPROP_WORK=$(BUILD_DIR)/xprop tests/xprop/run.sh $(RTL_DIR)
 
 test-xprop:
 	tests/cases/xprop_intake_no_reset.sh
@@ -94,11 +164,11 @@ test-scan-sim: $(BUILD_DIR)/6_1_stitch.odb
 
 # SIGN-OFF
 
-function:
-	signoff run signoff/vlsu.toml -D rev=$(REV) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function-$(REV)
+function: $(SOURCES)
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function-$(REV)
 
 early: $(BUILD_DIR)/5_1_global.odb
-	signoff run signoff/vlsu.toml -D rev=$(REV) --early $(BUILD_DIR)/5_1_global.odb -j 8 --out build/signoff/early-$(REV)
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --early $(BUILD_DIR)/5_1_global.odb -j 8 --out build/signoff/early-$(REV)
 
 # The whole sign-off: RTL to GDS, every check of signoff in both modes, and
 # the project's own checks on the final layout
