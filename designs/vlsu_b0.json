@@ -39,16 +39,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=align",
+      "+test=align,quad_align",
       "+test=store",
-      "+test=first_fault",
+      "+test=first_fault,quad_first_fault",
       "+test=random",
       "+test=random +seed=2",
-      "+test=miss",
+      "+test=miss,quad_workload",
       "+test=reset",
       "+test=apb",
       "+test=slots",
-      "+test=late_returns",
+      "+test=late_returns,quad_replicate",
       "+test=vrf_hold,empty,ff_clear,chicken_reset"
     ]
   },

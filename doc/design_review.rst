@@ -6,7 +6,8 @@ by working concrete cases through it. Each finding below has its failing case,
 its severity, the fix that went into the plan or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their ``+test``
 argument. Rows from DR-21 on are cases that the protocol models and the layout
-runs showed later.
+runs showed later. Rows from DR-27 on come from the review of revision b0's
+plan and specification, made in the same way before b0's RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,57 @@ design. None needed a design change.
      - minor
      - The specification states the RTL's rule.
      - message and pipeline models (doc/models.rst)
+   * - DR-27
+     - A replicate at line offset 8 gets a faulting response. The
+       specification gave the ``fault`` outcome and the zero writes for "a
+       load" only, so a replicate could read as ``ok`` and write its register.
+     - minor
+     - Kinds 0 and 2 are both loads, and every rule for a load applies to a
+       replicate.
+     - ``quad_replicate`` (faults on either or both lines, no active
+       element)
+   * - DR-28
+     - An E = 16, N = 4 load at 0xFFFF_FFFF_FFF8 touches lines 0x3FF_FFFF_FFFF,
+       0x000 and 0x001. "Ascending in address" sends 0x001 first on port 1 and
+       gives j = 1 to the image's lowest line. It holds for a0 too (E = 8).
+     - minor
+     - Lines, their order on a port and tag bit j follow image order, line
+       L + 1 modulo 2 ** 42.
+     - ``quad_align`` and ``quad_replicate`` (images that wrap at the top of
+       the address space)
+   * - DR-29
+     - E = 16, N = 1 at line offset 40: element 1 spans both lines. With f = 1
+       a fault on either line is ``fault``; with f = 0 an upper fault gives
+       c = 16. The specification named element 0 only.
+     - minor
+     - Either element can span two lines (element 0 at offsets 49 to 63,
+       element 1 at 33 to 47).
+     - ``quad_first_fault`` (every offset, each element pattern, faults on
+       either or both lines in either order)
+   * - DR-30
+     - 48% of the core less macros is 8,703 um2, 637 um2 above the current
+       8,066 um2, not the 700 um2 that the plan gave, and the plan did not say
+       at which stage 48% is measured.
+     - minor
+     - 48% is b0's ceiling on base utilization at the floorplan, held by the
+       floorplan check. b0's trial synthesis has 8,285 um2, 45.7%.
+     - ``make flow-ci REV=b0`` (floorplan check at 48%), b0 trial synthesis
+   * - DR-31
+     - The plan said E = 16 adds longer wires. The longest source distance is
+       93 bytes for E = 1, 72 for E = 8 and 48 for E = 16; what grows is the
+       select width, from 13 to 16 sources at register 0, lane 31.
+     - minor
+     - The risk is the select tree at the widest bytes.
+     - b0 layout run (setup at the crossbar register)
+   * - DR-32
+     - The plan gave the op payload as 92 bits, the capacity of both register
+       files, so b0's wider element size and replicate flag had no room.
+     - minor
+     - a0 uses 64 of the 92 bits. b0 uses 66 and no macro changes.
+     - b0 trial synthesis (ten macros), bench runs of b0
+   * - DR-33
+     - b0's run record (WNS, TNS, utilization, SLVT share), its LEF, Liberty
+       and pin order, and its SLVT limit were missing from the plan.
+     - minor
+     - The plan lists them for b0.
+     - ``make views REV=b0``, b0 layout run

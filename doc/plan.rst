@@ -431,8 +431,8 @@ Changes by unit
        16-byte granularity
    * - op slot fields
      - element size as three bits and a replicate flag, where the fault path,
-       the keep mask and the crossbar read them; the op payload has 28 spare
-       bits, so no macro changes
+       the keep mask and the crossbar read them; the op payload takes them in
+       two of its 28 spare bits (66 of 92 used), so no macro changes
    * - crossbar (R3)
      - E = 16 sources for each register and byte lane, and the replicate
        source (lane j takes lane ``j % 16``) in register 0

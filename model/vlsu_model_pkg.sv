@@ -24,6 +24,8 @@ package vlsu_model_pkg;
 
   localparam int KIND_LOAD = 0;
   localparam int KIND_STORE = 1;
+  localparam int KIND_REPLICATE = 2;   // load-and-replicate-quadword
+  localparam int KIND_RESERVED = 3;
 
   localparam int STATUS_OK = 0;
   localparam int STATUS_FAULT = 1;
@@ -31,6 +33,20 @@ package vlsu_model_pkg;
 
   // Clear point of an op that no first-fault clear reached
   localparam int NO_CLEAR = 32;
+
+  // REVISION
+
+  localparam int REVISION_A0 = 0;
+  localparam int REVISION_B0 = 1;
+
+  // A bench of revision b0 sets this before its first op. Verilator can't
+  // keep a function out of line when it reads this variable, directly or
+  // through a call, so those functions have no no_inline_task.
+  int revision = REVISION_A0;
+
+  function automatic logic [31:0] version_word();
+    return revision == REVISION_B0 ? 32'h0000_00B0 : 32'h0000_00A0;
+  endfunction
 
   // OP FIELDS
 
@@ -44,26 +60,39 @@ package vlsu_model_pkg;
     return 1 << op.esize;
   endfunction
 
+  function automatic bit is_replicate(op_t op);
+    return revision == REVISION_B0 && op.kind == KIND_REPLICATE;
+  endfunction
+
   function automatic bit illegal(op_t op, bit no_ff);
-    /* verilator no_inline_task */
-    if (op.kind >= 2)
-      return 1;
-    if (op.esize >= 4)
-      return 1;
+    if (revision == REVISION_B0) begin
+      if (op.kind == KIND_RESERVED || op.esize >= 5)
+        return 1;
+      if (op.kind == KIND_REPLICATE && (op.nreg != 0 || (op.ff && !no_ff)))
+        return 1;
+    end else begin
+      if (op.kind >= 2)
+        return 1;
+      if (op.esize >= 4)
+        return 1;
+    end
     if (op.ff && !no_ff && (op.kind == KIND_STORE || op.nreg != 0))
       return 1;
     return 0;
   endfunction
 
+  // NO_FF decides whether the op is legal
+  function automatic bit no_ff_decides(op_t op);
+    return illegal(op, 0) != illegal(op, 1);
+  endfunction
+
   // The first-fault flag as the op uses it
   function automatic bit first_fault(op_t op, bit no_ff);
-    /* verilator no_inline_task */
     return op.ff && !no_ff && !illegal(op, no_ff);
   endfunction
 
   function automatic bit is_load(op_t op);
-    /* verilator no_inline_task */
-    return op.kind == KIND_LOAD;
+    return op.kind == KIND_LOAD || is_replicate(op);
   endfunction
 
   // ELEMENTS
@@ -78,11 +107,11 @@ package vlsu_model_pkg;
     return op.pred[(element << op.esize) & 31];
   endfunction
 
-  // Lowest active element, or -1 when none is active
+  // Lowest active element, or -1 when none is active; a replicate has
+  // the elements of the first 16 vector bytes only
   function automatic int first_active(op_t op);
-    /* verilator no_inline_task */
     int count;
-    count = 32 >> op.esize;
+    count = (is_replicate(op) ? 16 : 32) >> op.esize;
     for (int i = 0; i < count; i++)
       if (op.pred[i << op.esize])
         return i;
@@ -90,19 +119,16 @@ package vlsu_model_pkg;
   endfunction
 
   function automatic bit any_active(op_t op);
-    /* verilator no_inline_task */
     return first_active(op) >= 0;
   endfunction
 
   // CRACKING
 
   function automatic int image_bytes(op_t op);
-    /* verilator no_inline_task */
-    return 32 * registers(op);
+    return is_replicate(op) ? 16 : 32 * registers(op);
   endfunction
 
   function automatic int line_count(op_t op);
-    /* verilator no_inline_task */
     return (int'(op.addr[5:0]) + image_bytes(op) + 63) / 64;
   endfunction
 
@@ -115,7 +141,6 @@ package vlsu_model_pkg;
   endfunction
 
   function automatic int line_hi(op_t op, int k);
-    /* verilator no_inline_task */
     int hi;
     hi = 64 * (k + 1) - int'(op.addr[5:0]);
     return hi > image_bytes(op) ? image_bytes(op) : hi;
@@ -128,7 +153,6 @@ package vlsu_model_pkg;
   endfunction
 
   function automatic logic [63:0] line_mask(op_t op, int k);
-    /* verilator no_inline_task */
     logic [63:0] mask;
     int offset;
     mask = '0;
@@ -147,7 +171,6 @@ package vlsu_model_pkg;
 
   // Requests of an op in image order; an illegal op or an empty line sends none
   function automatic int crack(op_t op, bit no_ff, output request_t request [3]);
-    /* verilator no_inline_task */
     int count;
     logic [63:0] mask [3];
     int lines;
@@ -179,7 +202,6 @@ package vlsu_model_pkg;
   // A fault on line k of a first-fault load: -1 when the line holds a byte of
   // the first active element, else the vector byte from which the state clears
   function automatic int fault_clear(op_t op, int k);
-    /* verilator no_inline_task */
     int f;
     int size;
     int lo;
@@ -197,7 +219,6 @@ package vlsu_model_pkg;
 
   // Outcome from the lines that faulted (bit k for line k)
   function automatic void settle(op_t op, bit no_ff, logic [2:0] faulted, output int status, output int clear);
-    /* verilator no_inline_task */
     int clear_point;
     clear = NO_CLEAR;
     status = STATUS_OK;
@@ -224,7 +245,6 @@ package vlsu_model_pkg;
 
   // A fault that already fixes the outcome as fault, whatever else returns
   function automatic bit fault_decided(op_t op, bit no_ff, logic [2:0] faulted);
-    /* verilator no_inline_task */
     if (faulted == 0)
       return 0;
     if (!first_fault(op, no_ff))
@@ -267,7 +287,6 @@ package vlsu_model_pkg;
 
   // Register r of a load that completes ok with clear point c
   function automatic logic [255:0] register_data(op_t op, int r, int clear, int unsigned seed);
-    /* verilator no_inline_task */
     logic [255:0] data;
     int size;
     int element;
@@ -275,11 +294,16 @@ package vlsu_model_pkg;
     size = element_bytes(op);
     data = '0;
     for (int j = 0; j < 32; j++) begin
-      element = j >> op.esize;
-      if (op.pred[element << op.esize] && j < clear) begin
+      if (is_replicate(op)) begin
+        // Both halves of the register show the 16-byte image
+        offset = j % 16;
+        element = offset >> op.esize;
+      end else begin
+        element = j >> op.esize;
         offset = (element * registers(op) + r) * size + (j & (size - 1));
-        data[8 * j +: 8] = memory_byte(seed, op.addr + 48'(offset));
       end
+      if (op.pred[element << op.esize] && j < clear)
+        data[8 * j +: 8] = memory_byte(seed, op.addr + 48'(offset));
     end
     return data;
   endfunction
