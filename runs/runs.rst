@@ -145,6 +145,16 @@ assertions only.
      - 0 (router, signoff)
      - 74,801 cells
 
+   * - b0-01 revision b0 in a0's floorplan, first build
+     - 89b6b38
+     - global route, stopped on overflow
+     - -8.6 (before repair)
+     - -8.6
+     - -22.6 (FF, before repair)
+     - 6
+     - not run
+     - 69,304 cells at synthesis, 45.7% base utilization
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -158,3 +168,5 @@ a0-11 `the whole run <a0-11-signoff.rst>`_, `select nets
 <a0-11-select-net.rst>`_, `static drop <a0-11-static-drop.rst>`_, `clock skew
 <a0-11-clock-skew.rst>`_ and `bench and protocol models
 <a0-11-bench-models.rst>`_.
+
+Revision b0: `b0-01 first build <b0-01-first-build.rst>`_.

@@ -24,22 +24,28 @@ step() {
 }
 
 # FUNCTION AND FLOW SIDE BY SIDE
-# The function checks take 6 cores and the flow 8.
-make function > build/ci/function.log 2>&1 &
+# The function checks of a0 and then b0 take 6 cores, the flow 8.
+(make function > build/ci/function.log 2>&1; echo $? > build/ci/function.status
+ make function REV=b0 > build/ci/function-b0.log 2>&1; echo $? > build/ci/function-b0.status) &
 function_job=$!
 step flow make flow-ci
 wait $function_job
-function_status=$?
-echo "ci: function: make function"
-tail -n 20 build/ci/function.log
-if [ $function_status -eq 0 ]; then
-  passed=$((passed + 1))
-  echo "ci: function passed"
-else
-  failed=$((failed + 1))
-  failures+=(function)
-  echo "ci: function FAILED, see build/ci/function.log"
-fi
+
+for rev in a0 b0; do
+  name=function
+  [ $rev = a0 ] || name=function-$rev
+  status=$(cat build/ci/$name.status 2>/dev/null || echo missing)
+  echo "ci: $name: make function REV=$rev"
+  tail -n 20 build/ci/$name.log
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED (exit $status), see build/ci/$name.log"
+  fi
+done
 
 # ON THE PLACED DATABASE
 step early make early
