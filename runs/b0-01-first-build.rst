@@ -124,16 +124,38 @@ to the repair and the detailed route:
 
 The router's marker lies at (89.5, 118.6) um, on the west edge of bank 0's
 high-half macro, where its M4 pins face the bank channel. a0's route of the
-same floorplan ended with 0 overflow after the same extra iterations, so b0's
-2.7% more cells tip the bank-0 channel over. The worst setup path before
+same floorplan ended with 0 overflow after the same extra iterations. Cell
+density in the bank channels after the clock tree (cell area over the
+channel's area, 20 x 47 um, from each database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - area
+     - a0 (a0-12)
+     - b0
+   * - bank 0 channel
+     - 4,112 cells, 60.9%
+     - 4,428 cells, 66.4%
+   * - bank 1 channel
+     - 4,280 cells, 62.2%
+     - 4,325 cells, 62.5%
+   * - band under bank 0
+     - 7,016 cells, 51.9%
+     - 7,142 cells, 52.8%
+
+b0's placement put 316 more cells into bank 0's channel, where the macros' M4
+pins already take most of the vertical tracks, and that channel overflowed. The worst setup path before
 repair is a dispatch input (``disp_valid`` to ``u_intake.ready_register``),
 not the crossbar.
 
 Open
 ----
 
-- b0's global route overflows by 6 in bank 0's channel. The cause is to be
-  read from the congestion map and the channel's cell density before the
-  next b0 run; no b0 detailed route has been made.
+- b0's global route overflows by 6 in bank 0's channel, where placement put
+  5.5 points more cell density than in a0. Which cells moved in, and a
+  density limit for the channels in b0's own placement, are the next step;
+  no b0 detailed route has been made.
 - Mutants 6, 20 and 28 survive on b0.
 - b0's layout, views and sign-off are not made yet.
