@@ -145,8 +145,11 @@ channel's area, 20 x 47 um, from each database):
      - 7,016 cells, 51.9%
      - 7,142 cells, 52.8%
 
-b0's placement put 316 more cells into bank 0's channel, where the macros' M4
-pins already take most of the vertical tracks, and that channel overflowed. The worst setup path before
+b0's flow put 316 more cells into bank 0's channel, where the macros' M4
+pins already take most of the vertical tracks, and that channel overflowed.
+By name, 171 of them are hold buffers (1,138 against 967), 78 clock buffers
+(255 against 177), 41 logic cells and 14 rotator cells, so the tree and its
+hold repair, not b0's new logic, filled the channel. The worst setup path before
 repair is a dispatch input (``disp_valid`` to ``u_intake.ready_register``),
 not the crossbar.
 
