@@ -47,7 +47,7 @@
       "+test=miss,quad_workload",
       "+test=reset",
       "+test=apb",
-      "+test=slots",
+      "+test=slots,fault_lines",
       "+test=late_returns,quad_replicate",
       "+test=vrf_hold,empty,ff_clear,chicken_reset"
     ]

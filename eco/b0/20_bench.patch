@@ -1,6 +1,6 @@
 diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
---- a/tb/vlsu_tb.sv	2026-12-21 04:23:16.495140507 +0000
-+++ b/tb/vlsu_tb.sv	2026-12-21 04:55:16.645859740 +0000
+--- a/tb/vlsu_tb.sv	2026-12-21 05:23:55.261958384 +0000
++++ b/tb/vlsu_tb.sv	2026-12-21 06:19:26.285831365 +0000
 @@ -17,6 +17,10 @@
    localparam int GEN_RANDOM = 6;
    localparam int GEN_LATE = 7;
@@ -21,7 +21,15 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    endfunction
  
    // OP RECORDS
-@@ -375,6 +379,7 @@
+@@ -290,6 +294,7 @@
+   int progress_cyc = 0;
+   int last_request_cyc = 0;
+   int vrf_low_cyc = -1;
++  int vrf_writes = 0;
+   int serial_overlaps = 0;
+ 
+   function automatic int ring(int id);
+@@ -375,6 +380,7 @@
  
      function op_t make(int mode, bit avoid_sensitive);
        op_t value;
@@ -29,7 +37,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
        value = '0;
        value.kind = 2'(KIND_LOAD);
        value.esize = 3'(range(0, 3));
-@@ -398,6 +403,8 @@
+@@ -398,6 +404,8 @@
          end
          GEN_MIX: begin
            value.nreg = 2'(range(0, 3));
@@ -38,7 +46,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
            value.pred = pred(value.esize);
            value.addr = addr(value.esize, 0);
            value.ff = value.nreg == 0 && chance(15);
-@@ -405,6 +412,8 @@
+@@ -405,6 +413,8 @@
          GEN_STORE: begin
            value.kind = chance(55) ? 2'(KIND_STORE) : 2'(KIND_LOAD);
            value.nreg = 2'(range(0, 3));
@@ -47,7 +55,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
            value.pred = pred(value.esize);
            value.addr = addr(value.esize, chance(50));
          end
-@@ -412,6 +421,8 @@
+@@ -412,6 +422,8 @@
            value.nreg = chance(75) ? 2'd0 : 2'(range(0, 3));
            value.ff = chance(80);
            value.kind = chance(90) ? 2'(KIND_LOAD) : 2'(KIND_STORE);
@@ -56,7 +64,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
            value.pred = pred(value.esize);
            value.addr = addr(value.esize, 0);
          end
-@@ -429,6 +440,8 @@
+@@ -429,6 +441,8 @@
          GEN_EMPTY: begin
            value.nreg = 2'(range(0, 3));
            value.kind = chance(25) ? 2'(KIND_STORE) : 2'(KIND_LOAD);
@@ -65,7 +73,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
            value.addr = addr(value.esize, 0);
            value.pred = pred(value.esize);
            value.ff = value.kind == KIND_LOAD && value.nreg == 0 && chance(30);
-@@ -448,18 +461,59 @@
+@@ -448,18 +462,59 @@
                                        : value.pred & ~(32'(64'(1) << (64 - int'(value.addr[5:0]))) - 32'd1);
            end
          end
@@ -131,7 +139,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
          value.ff = 0;
        return value;
      endfunction
-@@ -504,7 +558,7 @@
+@@ -504,7 +559,7 @@
      int r;
      int start;
      int index;
@@ -140,7 +148,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
        return 1;
      if (pdst_free < registers(op))
        return 0;
-@@ -524,7 +578,7 @@
+@@ -524,7 +579,7 @@
    endfunction
  
    function automatic void release_pdst(op_t op);
@@ -149,7 +157,28 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
        return;
      for (int r = 0; r < registers(op); r++) begin
        if (pdst_busy[op.pdst[7 * r +: 7]]) begin
-@@ -1568,7 +1622,8 @@
+@@ -818,8 +873,11 @@
+     if (!pdst_busy[vrf_pdst[port]])
+       fail($sformatf("VRF port %0d wrote pdst %0d, which no load in flight holds (freed when its load completed)", port, vrf_pdst[port]));
+     forever begin
+-      if (vrf_q[port].size() == 0)
++      // fail() returns, and the loop would spin on the empty queue
++      if (vrf_q[port].size() == 0) begin
+         fail($sformatf("unexpected VRF write on port %0d: pdst %0d", port, vrf_pdst[port]));
++        return;
++      end
+       id = vrf_q[port][0];
+       i = ring(id);
+       if (!o_settled[i]) begin
+@@ -1009,6 +1067,7 @@
+     end
+     if (vrf_valid[port] && vrf_ready[port]) begin
+       on_write(port);
++      vrf_writes++;
+       progress_cyc = cyc;
+     end
+     vrf_wait[port] = vrf_valid[port] && !vrf_ready[port];
+@@ -1568,7 +1627,8 @@
          directed_q.push_back(make_op(KIND_LOAD, 48'hFFFF_FFFF_FFC0 + 48'(offset), random_pred(offset % 4), offset % 4, nreg, 0));
      drain();
  
@@ -159,7 +188,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
      for (int n = 0; n < 200; n++) begin
        int pick;
        pick = random_range(0, 7);
-@@ -1581,7 +1636,7 @@
+@@ -1581,7 +1641,7 @@
          5: d = make_op(KIND_LOAD, random_addr(0, 0), random_pred(0), random_range(0, 3), 0, 1);
          default: d = make_op(random_range(0, 1), random_addr(0, 0), random_pred(0), random_range(0, 3), random_range(0, 3), 0);
        endcase
@@ -168,7 +197,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
        directed_q.push_back(d);
        if (directed_q.size() > 64)
          while (directed_q.size() >= 32)
-@@ -1858,7 +1913,7 @@
+@@ -1858,7 +1918,7 @@
      if (!apb_error || apb_waits != 0)
        fail($sformatf("counter read during core reset: pslverr %0d after %0d wait states", apb_error, apb_waits));
      apb_expect(0, CHICKEN, 0, 0, 32'h2, 0);
@@ -177,7 +206,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
      apb_expect(0, CONFIG, 0, 0, 32'(regs_per_pass), 0);
      apb_expect(1, CHICKEN, 32'h2, 0, 0, 0);
      garbage_returns = 0;
-@@ -1978,7 +2033,7 @@
+@@ -1978,7 +2038,7 @@
  
      // Registers, read-only writes and unmapped addresses
      apb_expect(0, CHICKEN, 0, 0, 32'h0, 0);
@@ -186,7 +215,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
      apb_expect(0, CONFIG, 0, 0, 32'(regs_per_pass), 0);
      write_chicken(32'hFFFF_FFFF);
      write_chicken(32'hFFFF_FFFE);
-@@ -1986,7 +2041,7 @@
+@@ -1986,7 +2046,7 @@
      write_chicken(32'h0);
      apb_expect(1, VERSION, 32'hFFFF_FFFF, 1, 0, 0);
      apb_expect(1, CONFIG, 32'hFFFF_FFFF, 1, 0, 0);
@@ -195,7 +224,60 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
      apb_expect(0, CONFIG, 0, 0, 32'(regs_per_pass), 0);
      foreach (unmapped[n]) begin
        apb_expect(0, unmapped[n], 0, 1, 32'h0, 8);
-@@ -2725,6 +2780,430 @@
+@@ -2277,6 +2337,52 @@
+       fail($sformatf("bench: only %0d of 2 slot reuse cases reached their slot and timing", reached));
+   endtask
+ 
++  // Plain loads that fault on one line only, in every slot: line 1 of a
++  // two-line image or line 2 of a three-line image, with line 0 on either
++  // port, so that each slot sees a fault on both ports with tag bit j 0
++  // and 1. Any fault decides a plain load, and no other load is in flight,
++  // so no VRF write may happen.
++  task automatic test_fault_lines();
++    directed_t d;
++    int first;
++    int writes;
++    int reached;
++    bit three_lines;
++    logic [2:0] faulted;
++    logic [47:0] base;
++    fixed_latency = 4;
++    out_of_order = 0;
++    fault_pct = 0;
++    reached = 0;
++    for (int shape = 0; shape < 4; shape++) begin
++      three_lines = shape >= 2;
++      faulted = three_lines ? 3'b100 : 3'b010;
++      fill_to_slot(0);
++      first = next_id;
++      writes = vrf_writes;
++      for (int s = 0; s < 32; s++) begin
++        base = 48'h0000_5500_0000 + 48'((shape * 32 + s) * 1024) + 48'((shape % 2) * 64);
++        d = make_op(KIND_LOAD, base + 48'h030, 32'hFFFF_FFFF, 0, three_lines ? 3 : 0, 0);
++        d.fault = three_lines ? {2'd3, 2'd2, 2'd2} : {2'd2, 2'd3, 2'd2};
++        directed_q.push_back(d);
++      end
++      drain();
++
++      if (vrf_writes != writes)
++        fail($sformatf("%0d VRF writes from plain loads that each saw a fault, which write no register", vrf_writes - writes));
++      for (int y = first; y < first + 32; y++) begin
++        if (o_status[ring(y)] != STATUS_FAULT)
++          fail($sformatf("bench: fault line case op %0d did not fault", y));
++        if (o_slot[ring(y)] == y - first && o_faulted[ring(y)] == faulted && o_nreq[ring(y)] == (three_lines ? 3 : 2)
++            && o_req[ring(y)][0].port == 1'(shape % 2))
++          reached++;
++      end
++    end
++    $display("fault lines: %0d of 128 plain loads faulted on the intended line in the intended slot", reached);
++    if (reached < 128)
++      fail($sformatf("bench: only %0d of 128 fault line cases reached their slot and line", reached));
++  endtask
++
+   task automatic test_slots();
+     result_buffer_cases();
+     drop_cases();
+@@ -2725,6 +2831,430 @@
      fault_pct = 0;
    endtask
  
@@ -626,7 +708,13 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    logic [11:0] unmapped [8] = '{12'h00C, 12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC, 12'h002, 12'h011};
  
    // MAIN
-@@ -2747,11 +3226,16 @@
+@@ -2742,16 +3272,22 @@
+       "reset": test_reset();
+       "apb": test_apb();
+       "slots": test_slots();
++      "fault_lines": test_fault_lines();
+       "late_returns": test_late_returns();
+       "vrf_hold": test_vrf_hold();
        "chicken_reset": test_chicken_reset();
        "ff_clear": test_ff_clear();
        "empty": test_empty();
@@ -643,7 +731,7 @@ diff -ruN a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      test_part = test_name;
-@@ -2776,7 +3260,7 @@
+@@ -2776,7 +3312,7 @@
      regs_per_pass = int'(apb_read_data[2:0]);
      if (apb_error || apb_waits != 0 || apb_read_data[31:3] != 0 || regs_per_pass < 2 || regs_per_pass > 4)
        fail($sformatf("CONFIG read %h pslverr %0d waits %0d: REGS_PER_PASS must be 2 to 4", apb_read_data, apb_error, apb_waits));
