@@ -31,8 +31,15 @@ the ``VERSION`` read; with that expectation set back, at the first quadword op,
 which a0 completes ``illegal``).
 
 Three mutants survived: 6 and 20, the same two as in a0 (reset of request
-port 0), and 28, the first-fault bit of slot 23's outcome stuck at 1. They
-are open, and get better tests.
+port 0), and 28, a fault bit of slot 23's outcome stuck at 1. In the mutated
+netlist that bit marks a fault on line 2 of a three-line load whose line 0 is
+on port 1, and a load in slot 23 with only that fault completes ``fault`` but
+still writes its registers. The ``slots`` run made only line 1 fault. The new
+run ``fault_lines`` (c454f08) sends 128 plain loads over every slot, with line
+0 on either port and a single fault on line 1 or line 2, and fails on any VRF
+write. It fails on mutant 28 ("VRF port 0 wrote pdst 14, which no load in
+flight holds"), and the mutation check then gives 28 of 30 and 20 of 20 with
+6 and 20 left, for the reasons that the README gives for a0.
 
 Synthesis and floorplan
 -----------------------
@@ -160,5 +167,8 @@ Open
   5.5 points more cell density than in a0. Which cells moved in, and a
   density limit for the channels in b0's own placement, are the next step;
   no b0 detailed route has been made.
-- Mutants 6, 20 and 28 survive on b0.
+- Mutants 6 and 20 survive on b0, as on a0.
+- In a0's bench an unexpected VRF write with no load in flight makes the run
+  spin until the tool's time-out, which fails it without a BENCH FAIL line.
+  b0's bench ends the run there; a0's bench is frozen with the flaw.
 - b0's layout, views and sign-off are not made yet.
