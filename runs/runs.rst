@@ -145,6 +145,16 @@ assertions only.
      - 0 (router, signoff)
      - 74,801 cells
 
+   * - a0-12 scan_en tree repaired after the tree, one uninterrupted run
+     - 8350398
+     - GDS; whole signoff run
+     - +25.4 (signoff)
+     - 0.0
+     - +3.0 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 74,848 cells
+
    * - b0-01 revision b0 in a0's floorplan, first build
      - 89b6b38
      - global route, stopped on overflow
@@ -167,6 +177,6 @@ Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 a0-11 `the whole run <a0-11-signoff.rst>`_, `select nets
 <a0-11-select-net.rst>`_, `static drop <a0-11-static-drop.rst>`_, `clock skew
 <a0-11-clock-skew.rst>`_ and `bench and protocol models
-<a0-11-bench-models.rst>`_.
+<a0-11-bench-models.rst>`_, and `a0-12 the whole run <a0-12-signoff.rst>`_.
 
 Revision b0: `b0-01 first build <b0-01-first-build.rst>`_.
