@@ -304,6 +304,71 @@ if {$step eq "taps"} {
   }
   puts "cts: $removed delay buffers of the tree builder removed"
 
+  # STRAY SINKS
+  # The tree builder's clustering left a register 77 um from its leaf
+  # buffer, beside 23 sinks within 11 um of it, and the routed wire took
+  # that clock pin to 61.3 ps of slew at TT, against the limit of 60 (run
+  # a0-12). A register farther than the clustering's diameter of 40 um from
+  # its leaf buffer moves to the nearest leaf buffer of the same tree. Where
+  # that one is more than 50 um away, the register gets a buffer of its own
+  # beside it, so that the long wire ends at a buffer input and not at a
+  # clock pin. Clock gates are left alone, since the level step below hangs
+  # each of them again.
+  set stray_limit [expr {40 * $dbu}]
+  set alone_limit [expr {50 * $dbu}]
+  set stray_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
+  set stray_buffers 0
+  set trees {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+      lassign [$inst getLocation] x y
+      dict lappend trees $tree [list $inst $x $y [[$inst findITerm Y] getNet]]
+    }
+  }
+  set strays 0
+  dict for {tree leaves} $trees {
+    foreach leaf $leaves {
+      lassign $leaf leaf_inst leaf_x leaf_y leaf_net
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm getInst] eq $leaf_inst || [string match clk_stray_* [[$iterm getInst] getName]]} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $stray_limit} continue
+        set best_net $leaf_net
+        set best_distance -1
+        foreach other $leaves {
+          lassign $other other_inst other_x other_y other_net
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best_distance $distance
+            set best_net $other_net
+          }
+        }
+        if {$best_distance > $alone_limit} {
+          set buffer [odb::dbInst_create $block $stray_buffer "clk_stray_$stray_buffers"]
+          set output [odb::dbNet_create $block "clk_stray_${stray_buffers}_out"]
+          $output setSigType CLOCK
+          [$buffer findITerm A] connect $best_net
+          [$buffer findITerm Y] connect $output
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          set best_net $output
+          incr stray_buffers
+        }
+        if {$best_net ne $leaf_net} {
+          $iterm disconnect
+          $iterm connect $best_net
+          incr strays
+          puts [format "cts: stray sink %s/%s, %.1f um from %s, joins %s at %.1f um" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}] [$leaf_inst getName] \
+            [$best_net getName] [expr {double($best_distance) / $dbu}]]
+        }
+      }
+    }
+  }
+  puts "cts: $strays stray sinks moved to a nearer leaf, $stray_buffers of them behind a buffer of their own"
+
   # MACRO TAPS
   # Macro clock pins hang on the first level of the ungated register tree,
   # through a strong buffer of their own beside the macro. The first tree

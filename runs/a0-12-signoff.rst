@@ -82,9 +82,46 @@ to 40 um, and the flop never moved after the tree. Its 77 um wire gives
 sign-off. The flow checks no clock pin slew at TT, and the same leaf was in
 a0-11, whose route kept it under 60 ps.
 
-The tree step now moves a sink that lies more than 40 um from its leaf buffer
-to the nearest leaf buffer of the same tree, and gives it a buffer of its own
-beside it when that one is more than 50 um away. STRAY_TRIAL
+The tree step now moves a register that lies more than 40 um from its leaf
+buffer to the nearest leaf buffer of the same tree, and gives it a buffer of
+its own beside it when that one is more than 50 um away. Clock gates are left
+to the level step, which hangs each of them again. A trial of the tree step
+on this run's tree (``CTS_STEP=taps`` from its ``6_2_0_tree.odb``) moved 8
+registers, one of them behind its own buffer:
+
+::
+
+   cts: stray sink u_head.half_used\[1\]$_SDFF_PP0_/CLK, 77.8 um from clkbuf_leaf_55_clk_trunk_2_out_regs, joins clk_stray_0_out at 58.0 um
+   cts: stray sink vrf_wr1_data\[180\]$_DFF_P_/CLK, 68.7 um from clkbuf_leaf_11_u_write1.u_port.out_clk, joins clknet_leaf_0_u_write1.u_port.out_clk at 10.2 um
+   cts: 8 stray sinks moved to a nearer leaf, 1 of them behind a buffer of their own
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - after the tree step, SS, placement parasitics
+     - a0-12
+     - trial
+   * - slew at ``u_head.half_used[1]/CLK``
+     - 69.4 ps
+     - 15.7 ps
+   * - slew at ``vrf_wr1_data[180]/CLK``
+     - 60.0 ps
+     - 37.8 ps
+   * - every clk sink
+     - 292.0 to 341.9 ps (49.9 ps)
+     - 294.6 to 342.9 ps (48.3 ps)
+   * - padding buffers
+     - 278
+     - 249
+   * - setup before repair
+     - -62.0 ps
+     - -66.1 ps
+
+A first version also moved clock gates. The level step then hung one gate
+129 um from its new branch buffer with no delay buffer between, and that gate's
+clock pin went from 11.5 to 87.7 ps of slew, so gates were taken out of the
+step.
 
 Own checks on the final database
 --------------------------------
