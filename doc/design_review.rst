@@ -6,8 +6,9 @@ by working concrete cases through it. Each finding below has its failing case,
 its severity, the fix that went into the plan or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their ``+test``
 argument. Rows from DR-21 on are cases that the protocol models and the layout
-runs showed later. Rows from DR-27 on come from the review of revision b0's
-plan and specification, made in the same way before b0's RTL was written.
+runs showed later. Rows DR-27 to DR-33 come from the review of revision
+b0's plan and specification, made in the same way before b0's RTL was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,13 @@ design. None needed a design change.
      - minor
      - The plan lists them for b0.
      - ``make views REV=b0``, b0 layout run
+   * - DR-34
+     - The tree builder hung ``u_head.half_used[1]`` on a leaf buffer 77 um
+       away, beside 23 sinks within 11 um of it, although its clustering
+       diameter is 40 um. The clock pin's slew reached 61.3 ps at TT against
+       60 ps (run a0-12).
+     - minor
+     - A register more than 40 um from its leaf joins the nearest leaf of its
+       tree, or a buffer of its own past 50 um.
+     - signoff ``clocks``, next whole run (trial on a0-12's tree in
+       runs/a0-12-signoff.rst)
