@@ -170,8 +170,9 @@ function: $(SOURCES)
 early: $(BUILD_DIR)/5_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --early $(BUILD_DIR)/5_1_global.odb -j 8 --out build/signoff/early-$(REV)
 
-# The whole sign-off: RTL to GDS, every check of signoff in both modes, and
-# the project's own checks on the final layout
+# The whole sign-off of both revisions: RTL to GDS, b0 on a0's floorplan,
+# every check of signoff in both modes, and the project's own checks on each
+# final layout (REVS, A0_THREADS, B0_THREADS, ROUTE_THREADS: tests/signoff.sh)
 signoff:
 	tests/signoff.sh
 

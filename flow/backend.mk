@@ -1,5 +1,22 @@
 .PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock
 
+# Detailed routing and the ECO route take about 25 GB each (runs a0-10 to
+# a0-12), so that two of them do not fit in the machine's 47 GB side by
+# side. They take a lock that every revision's build shares, and their own
+# thread count.
+#
+# They run with jemalloc (Debian package libjemalloc2) in place of the C
+# library's allocator. On a0-12's global route at 5 threads each, side by
+# side, pin access took 36 CPU minutes (5:34) against 53 (8:00), and the
+# first fifth of the first pass 5:48 against 6:53, with the same memory
+# (14.1 against 14.8 GB). The allocator was the only difference, so the
+# time went to allocation; the memory is the router's own working set and
+# stays (runs/route-allocator.rst).
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+OPENROAD_ROUTE = env LD_PRELOAD=$(ROUTE_MALLOC) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+ROUTE_LOCK = build/route.lock
+
 scan-stitch: $(BUILD_DIR)/6_1_stitch.odb
 cts: $(BUILD_DIR)/6_2_cts.odb
 route: $(BUILD_DIR)/6_4_route.odb
@@ -30,7 +47,8 @@ $(BUILD_DIR)/6_3_global_route.odb: $(BUILD_DIR)/6_2_cts.odb flow/corners.tcl flo
 	$(TIME) $(BUILD_DIR)/6_3_global_route.time env ROUTE_STEP=global $(OPENROAD) -log $(BUILD_DIR)/6_3_global_route.log flow/route.tcl
 
 $(BUILD_DIR)/6_4_0_droute.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl
-	$(TIME) $(BUILD_DIR)/6_4_0_droute.time env ROUTE_STEP=detail $(OPENROAD) -log $(BUILD_DIR)/6_4_0_droute.log flow/route.tcl
+	test -f $(ROUTE_MALLOC)
+	flock $(ROUTE_LOCK) $(TIME) $(BUILD_DIR)/6_4_0_droute.time env ROUTE_STEP=detail $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_4_0_droute.log flow/route.tcl
 
 $(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_4_0_droute.odb flow/corners.tcl
 	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=fill $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
@@ -44,7 +62,8 @@ $(BUILD_DIR)/6_5_1_repair.odb: $(BUILD_DIR)/6_4_route.odb $(BUILD_DIR)/6_5_0_ext
 	$(TIME) $(BUILD_DIR)/6_5_1_repair.time env ECO_STEP=repair $(OPENROAD) -log $(BUILD_DIR)/6_5_1_repair.log flow/eco.tcl
 
 $(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl
-	$(TIME) $(BUILD_DIR)/6_5_eco.time env ECO_STEP=route $(OPENROAD) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
+	test -f $(ROUTE_MALLOC)
+	flock $(ROUTE_LOCK) $(TIME) $(BUILD_DIR)/6_5_eco.time env ECO_STEP=route $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl

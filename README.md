@@ -96,7 +96,7 @@ own checks, and ends with a line of passed and failed steps.
 | `make scan-sim-final`, `make check-cells-final` | the shift simulation and the cell check on the final layout |
 | `make test-slots-overflow` | the intake's slot count check: quiet from random power-up, fires on two bad inputs |
 | `make model`, `make test-model` | the two Murphi protocol models (doc/models.rst), and broken variants that they must reject; outside CI |
-| `make signoff` | RTL to GDS from an empty build folder, then `signoff run signoff/vlsu.toml` (every check, both modes, both corners) beside the project's own checks on the final layout; ends with passed and failed steps and the verdict |
+| `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side, the detailed routes one at a time), then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
 
 `REV=b0` builds revision b0: make applies the patches of `eco/b0` to a copy
 of the sources in `build/src_b0`, and b0's floorplan is copied from a0's
@@ -109,9 +109,12 @@ Tools that the project needs, as installed on the build machine: the
 `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout,
 the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and rumur (Debian
-package `rumur`) with a C compiler for `make model`. `THREADS` (default 8) sets
-the thread count of the flow stages and of the sign-off run. Nothing of the
-kit is copied into the repository.
+package `rumur`) with a C compiler for `make model`, and jemalloc (Debian
+package `libjemalloc2`), which detailed routing and the ECO route use in place
+of the C library's allocator (runs/route-allocator.rst). `THREADS` (default 8)
+sets the thread count of the flow stages; `make signoff` pins its own counts
+(`A0_THREADS` 12, `B0_THREADS` 3, `ROUTE_THREADS` 12). Nothing of the kit is
+copied into the repository.
 
 ## Contents
 
