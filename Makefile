@@ -9,7 +9,7 @@ TIME = /usr/bin/time -f "%e s, %M kB" -o
 
 export REV BUILD_DIR RTL_FILES REGS_PER_PASS THREADS
 
-.PHONY: compare-floorplan test-compare-floorplan views synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
+.PHONY: compare-floorplan test-compare-floorplan views views-abstract synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -112,22 +112,35 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/layout_image.py
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at three corners, netlist, SPEF, the SDC of each
 # mode and the pin order, all from the final database. The kit has one set of
-# extraction rules, so the three SPEF files are one extraction.
+# extraction rules, so the three SPEF files are one extraction. Each Liberty
+# corner is written in an OpenROAD session of its own (make -j runs them side
+# by side). The abstract and the pin order are also committed in views/, and
+# signoff's rebuilt check compares them with the ones built here.
 VIEWS_DIR = build/views/$(REV)
+VIEW = $(VIEWS_DIR)/vlsu_$(REV)
+VIEW_CORNERS = SS TT FF
 
-views: $(BUILD_DIR)/6_final.gds flow/views.tcl
+views-abstract: $(VIEW).lef $(VIEW).pins.csv
+
+$(VIEW).lef: $(BUILD_DIR)/6_final.odb flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell constraints/vlsu.func.sdc > $(VIEWS_DIR)/vlsu_$(REV)_view.sdc
 	env VIEW_STEP=lef VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/lef.log flow/views.tcl
+
+$(VIEW).pins.csv: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
 	env VIEW_STEP=pins VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/pins.log flow/views.tcl
-	for corner in SS TT FF; do \
-	  env VIEW_CORNER=$$corner VIEW_STEP=lib VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/lib_$$corner.log flow/views.tcl || exit 1; \
-	  cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/vlsu_$(REV)_$$corner.spef; \
-	done
-	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/vlsu_$(REV).gds
-	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/vlsu_$(REV).v
-	cp constraints/vlsu.func.sdc $(VIEWS_DIR)/vlsu_$(REV).func.sdc
-	cp constraints/vlsu.shift.sdc $(VIEWS_DIR)/vlsu_$(REV).shift.sdc
+
+$(VIEW)_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl constraints/vlsu.func.sdc
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell constraints/vlsu.func.sdc > $(VIEW)_$*_view.sdc
+	env VIEW_CORNER=$* VIEW_SDC=$(VIEW)_$*_view.sdc VIEW_STEP=lib VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -log $(VIEWS_DIR)/lib_$*.log flow/views.tcl
+
+views: views-abstract $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) $(BUILD_DIR)/6_final.gds
+	for corner in $(VIEW_CORNERS); do cp $(BUILD_DIR)/6_final.spef $(VIEW)_$$corner.spef; done
+	cp $(BUILD_DIR)/6_final.gds $(VIEW).gds
+	cp $(BUILD_DIR)/6_final.v $(VIEW).v
+	cp constraints/vlsu.func.sdc $(VIEW).func.sdc
+	cp constraints/vlsu.shift.sdc $(VIEW).shift.sdc
 
 # OWN CHECKS
 

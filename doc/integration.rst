@@ -12,7 +12,12 @@ Views
 -----
 
 ``make views REV=a0`` (or ``REV=b0``) writes the hand-off views of a revision
-into ``build/views/REV`` from its final database.
+into ``build/views/REV`` from its final database; ``make signoff`` writes them
+for both. The LEF abstract and the pin order of each signed-off revision are
+also committed in ``views/`` (generated files, written by ``make
+views-abstract``), and the sign-off's ``rebuilt`` check fails when the ones
+built from the final database differ from them. GDS, netlist and SPEF are not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +40,7 @@ into ``build/views/REV`` from its final database.
        one extraction
    * - ``vlsu_REV.func.sdc``, ``vlsu_REV.shift.sdc``
      - constraints of the two modes
-   * - ``vlsu_REV_pins.csv``
+   * - ``vlsu_REV.pins.csv``
      - pin order: edge, order along the edge, pin, layer and centre
 
 The timing models carry the 5% on-chip-variation derate and the 10% derate of

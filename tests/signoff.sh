@@ -75,6 +75,9 @@ judge() {
     echo "judge FAILED" >> "$logs/steps.txt"
     return
   fi
+  # The hand-off views first: signoff's rebuilt check compares the committed
+  # abstract and pin order with the ones written here.
+  step "$rev" views make -j 3 REV="$rev" THREADS="$threads" views
   echo "signoff: $(stamp) $rev signoff run: $(config_of "$rev") -j $jobs"
   signoff run "$(config_of "$rev")" -D rev="$rev" -j "$jobs" ${SIGNOFF_ARGS:-} --out "build/signoff/vlsu-$rev" > "$logs/signoff.log" 2>&1 &
   local signoff_job=$!
