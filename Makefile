@@ -43,6 +43,11 @@ export FROZEN_DB
 # b0's own target: at most 48% base utilization in a0's outline
 export BASE_UTILIZATION_MAX = 0.48
 
+# A macro tap changes nets in the tree step only for a predicted gain of more
+# than 10 ps over its measured arrival (flow/cts.tcl, MACRO TAPS). a0's tree
+# is built without it, so that a0's signed-off layout rebuilds unchanged.
+export TAP_MOVE_MARGIN = 10
+
 $(SOURCES): eco/apply.sh $(wildcard eco/$(REV)/*.patch) $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv)
 	eco/apply.sh $(REV) $(SOURCE_DIR)
 	touch $@

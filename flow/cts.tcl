@@ -602,6 +602,20 @@ if {$step eq "taps"} {
           set best_error $error
         }
       }
+      # A macro tap stays where it is unless the best net is predicted to
+      # come nearer to the aim than the tap's measured arrival by more than
+      # TAP_MOVE_MARGIN (ps, when set). The prediction of a new net is off by
+      # up to about 30 ps where its wire is long, and without the margin
+      # b0's taps changed nets in every pass, the last move unmeasured
+      # (run b0-02).
+      set measured [lindex $times [expr {[llength $times] / 2}]]
+      if {[string match clk_macro_tap_* [$inst getName]] && [info exists ::env(TAP_MOVE_MARGIN)]} {
+        set now_error [expr {abs($measured - $aim)}]
+        if {$best_error > $now_error - $::env(TAP_MOVE_MARGIN)} {
+          puts [format "cts: pass %d, %s stays, measured %.1f ps for %.1f; best other %s predicted %.1f" $pass [$inst getName] $measured $aim [[lindex $best 0] getName] [lindex $best 1]]
+          continue
+        }
+      }
       lappend moves [list $inst $input {*}$best $aim]
     }
 
