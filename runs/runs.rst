@@ -165,6 +165,26 @@ assertions only.
      - not run
      - 69,304 cells at synthesis, 45.7% base utilization
 
+   * - b0-02 revision b0, to global route
+     - 863fdab
+     - global route, stopped on overflow after repair
+     - -18.6 (after repair)
+     - -49.0
+     - -22.7 (FF, after repair)
+     - 40
+     - not run
+     - 76,878 cells after repair
+
+   * - b0-03 b0-02's tree with the macro tap margin
+     - 8fb5933
+     - global route
+     - -1.4 (after repair)
+     - -1.7
+     - +1.3 (FF, after repair)
+     - 0
+     - not run
+     - 76,233 cells after repair
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -179,4 +199,5 @@ a0-11 `the whole run <a0-11-signoff.rst>`_, `select nets
 <a0-11-clock-skew.rst>`_ and `bench and protocol models
 <a0-11-bench-models.rst>`_, and `a0-12 the whole run <a0-12-signoff.rst>`_.
 
-Revision b0: `b0-01 first build <b0-01-first-build.rst>`_.
+Revision b0: `b0-01 first build <b0-01-first-build.rst>`_, `b0-02 and b0-03
+bank 0's channel and the macro taps <b0-02-macro-taps.rst>`_.
