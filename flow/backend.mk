@@ -1,17 +1,20 @@
-.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock
+.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock test-route-gate
 
-# Detailed routing and the ECO route take about 25 GB each (runs a0-10 to
-# a0-12), so that two of them do not fit in the machine's 47 GB side by
-# side. They take a lock that every revision's build shares, and their own
-# thread count.
+# Detailed routing and the ECO route took up to 26.5 GB (runs a0-10 to
+# a0-12), most of it in the first passes: a0-13's detailed route held up to
+# 22.5 GB in pass 0, 17.5 GB in passes 1 and 2 and 13.4 GB in passes 3 and 4.
+# Two routes in their first passes do not fit in the machine's 47 GB side by
+# side, so each starts through flow/route_gate.sh, which holds it back while
+# another route on the machine is still in its first three passes.
 #
 # They run with jemalloc (Debian package libjemalloc2) in place of the C
 # library's allocator. On a0-12's global route at 5 threads each, side by
 # side, pin access took 36 CPU minutes (5:34) against 53 (8:00), and the
 # first fifth of the first pass 5:48 against 6:53, with the same memory
 # (14.1 against 14.8 GB). The allocator was the only difference, so the
-# time went to allocation; the memory is the router's own working set and
-# stays (runs/route-allocator.rst).
+# time went to allocation. Within a batch of windows the memory is the
+# router's own working set; jemalloc gives it back between batches
+# (runs/route-allocator.rst).
 ROUTE_THREADS ?= $(THREADS)
 ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 OPENROAD_ROUTE = env LD_PRELOAD=$(ROUTE_MALLOC) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
@@ -46,9 +49,9 @@ $(BUILD_DIR)/6_2_cts.odb: $(BUILD_DIR)/6_2_2_repair.odb flow/cts.tcl constraints
 $(BUILD_DIR)/6_3_global_route.odb: $(BUILD_DIR)/6_2_cts.odb flow/corners.tcl flow/route.tcl constraints/vlsu.func.sdc
 	$(TIME) $(BUILD_DIR)/6_3_global_route.time env ROUTE_STEP=global $(OPENROAD) -log $(BUILD_DIR)/6_3_global_route.log flow/route.tcl
 
-$(BUILD_DIR)/6_4_0_droute.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl
+$(BUILD_DIR)/6_4_0_droute.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl flow/route_gate.sh
 	test -f $(ROUTE_MALLOC)
-	flock $(ROUTE_LOCK) $(TIME) $(BUILD_DIR)/6_4_0_droute.time env ROUTE_STEP=detail $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_4_0_droute.log flow/route.tcl
+	flow/route_gate.sh $(ROUTE_LOCK) $(BUILD_DIR)/6_4_0_droute.log $(TIME) $(BUILD_DIR)/6_4_0_droute.time env ROUTE_STEP=detail $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_4_0_droute.log flow/route.tcl
 
 $(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_4_0_droute.odb flow/corners.tcl
 	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=fill $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
@@ -61,9 +64,9 @@ $(BUILD_DIR)/6_5_0_extract.spef: $(BUILD_DIR)/6_4_route.odb flow/eco.tcl
 $(BUILD_DIR)/6_5_1_repair.odb: $(BUILD_DIR)/6_4_route.odb $(BUILD_DIR)/6_5_0_extract.spef flow/eco.tcl constraints/vlsu.func.sdc
 	$(TIME) $(BUILD_DIR)/6_5_1_repair.time env ECO_STEP=repair $(OPENROAD) -log $(BUILD_DIR)/6_5_1_repair.log flow/eco.tcl
 
-$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl flow/route_gate.sh
 	test -f $(ROUTE_MALLOC)
-	flock $(ROUTE_LOCK) $(TIME) $(BUILD_DIR)/6_5_eco.time env ECO_STEP=route $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
+	flow/route_gate.sh $(ROUTE_LOCK) $(BUILD_DIR)/6_5_eco.log $(TIME) $(BUILD_DIR)/6_5_eco.time env ECO_STEP=route $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl
@@ -101,3 +104,7 @@ test-check-clock: $(BUILD_DIR)/6_2_cts.odb
 # The same check after the clock tree, with placement parasitics
 check-clock-cts: $(BUILD_DIR)/6_2_cts.odb
 	env CHECK_DB=$(BUILD_DIR)/6_2_cts.odb $(OPENROAD) -log $(BUILD_DIR)/check_clock_cts.log flow/check_clock.tcl
+
+# The gate must hold a second route back until the first one's fourth pass.
+test-route-gate:
+	tests/cases/route_gate.sh

@@ -54,6 +54,7 @@ step test-check-cells make test-check-cells
 step xprop make xprop
 step test-xprop make test-xprop
 step test-slots-overflow make test-slots-overflow
+step test-route-gate make test-route-gate
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -4,10 +4,11 @@
 # runs the whole sign-off and the project's own checks on each final layout,
 # and ends with a line of passed and failed steps and each verdict.
 #
-# Both revisions are built side by side. Detailed routing and the ECO route
-# take about 25 GB each, so they run one at a time under a lock (flow/
-# backend.mk); every other stage runs beside them. Thread counts are fixed
-# per revision, since results repeat exactly only at a given count:
+# Both revisions are built side by side. A detailed route or ECO route
+# starts only while no other route is in its first three passes, where its
+# memory peaks (flow/route_gate.sh, flow/backend.mk); every other stage runs
+# beside them. Thread counts are fixed per revision, since results repeat
+# exactly only at a given count:
 #   A0_THREADS    every stage of a0 (12)
 #   B0_THREADS    b0's stages before and after routing (3)
 #   ROUTE_THREADS detailed route and ECO route of both (12)

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Usage: flow/route_gate.sh LOCK LOG COMMAND...
+# Starts a detailed route (COMMAND, whose OpenROAD log is LOG) only while no
+# other detailed route on the machine is in its first three passes.
+#
+# A route's memory peaks in its first pass and falls after it: run a0-13's
+# detailed route at 12 threads held up to 22.5 GB in pass 0, 17.5 GB in
+# passes 1 and 2, 13.4 GB in passes 3 and 4 and under 4 GB after them
+# (runs/a0-13-signoff.rst). Two routes both in their first passes would not
+# fit in the machine's 47 GB; one in its first passes beside one past them
+# does. A route counts as heavy from its start until its log shows the start
+# of the fourth pass ("Start 3rd optimization iteration"); the ECO route is
+# a detailed route too and is judged the same way.
+#
+# The lock is held from the check until the new route's process is there,
+# so two waiting routes never start together. The exit status is
+# COMMAND's.
+set -uo pipefail
+
+lock="$1"
+log="$2"
+shift 2
+poll="${ROUTE_GATE_POLL:-30}"
+own=$(realpath -m "$log")
+# Routes whose log lies under this folder count (the whole machine unless
+# set; the case in tests/cases sets its own folder)
+scope=$(realpath -m "${ROUTE_GATE_SCOPE:-/}")
+
+# Log files (absolute) of the OpenROAD processes that run a detailed route
+# or an ECO route now, as "PID LOG" lines. A relative log path is the
+# process's own, so it is read from that process's working folder.
+route_processes() {
+  local pid comm args path
+  ps -eo pid=,comm=,args= | while read -r pid comm args; do
+    case "$comm" in openroad*) ;; *) continue ;; esac
+    path=$(grep -oE -- '-log [^ ]+(6_4_0_droute|6_5_eco)\.log' <<< "$args" | head -n 1 | cut -d' ' -f2)
+    [ -n "$path" ] || continue
+    case "$path" in /*) ;; *) path="/proc/$pid/cwd/$path" ;; esac
+    echo "$pid $(realpath -m "$path")"
+  done
+}
+
+# Routes other than this one that are still in their first three passes
+heavy_routes() {
+  local pid path
+  route_processes | while read -r pid path; do
+    [ "$path" = "$own" ] && continue
+    if [ "$scope" != / ]; then
+      case "$path" in "$scope"/*) ;; *) continue ;; esac
+    fi
+    if ! grep -q 'Start 3rd optimization iteration' "$path" 2>/dev/null; then
+      echo "$path"
+    fi
+  done | sort -u
+}
+
+exec {fd}> "$lock"
+flock "$fd"
+waited=0
+while true; do
+  busy=$(heavy_routes | paste -sd' ')
+  [ -z "$busy" ] && break
+  if [ $waited -eq 0 ]; then
+    echo "route_gate: $log waits for $busy"
+  fi
+  waited=$((waited + poll))
+  sleep "$poll"
+done
+[ $waited -gt 0 ] && echo "route_gate: $log starts after about $waited s"
+
+# The route must not inherit the lock
+"$@" {fd}>&- &
+job=$!
+# Hold the lock until the route's process shows its log, or the command ends
+while kill -0 "$job" 2>/dev/null && ! route_processes | grep -q " $own\$"; do
+  sleep 1
+done
+exec {fd}>&-
+wait "$job"
