@@ -13,11 +13,13 @@ Views
 
 ``make views REV=a0`` (or ``REV=b0``) writes the hand-off views of a revision
 into ``build/views/REV`` from its final database; ``make signoff`` writes them
-for both. The LEF abstract and the pin order of each signed-off revision are
-also committed in ``views/`` (generated files, written by ``make
-views-abstract``), and the sign-off's ``rebuilt`` check fails when the ones
-built from the final database differ from them. GDS, netlist and SPEF are not
-committed.
+for both. The LEF abstract and the pin order are also committed, as
+``views/vlsu.lef`` and ``views/vlsu.pins.csv`` (generated files, written by
+``make views-abstract`` from a0's final database). Both revisions share the
+outline, pins and obstructions, so the sign-off's ``rebuilt`` check of each
+revision fails when the abstract or pin order built from its own final
+database differs from that pair. GDS, netlist, SPEF and the timing models
+are not committed.
 
 .. list-table::
    :header-rows: 1

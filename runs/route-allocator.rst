@@ -77,14 +77,56 @@ Change
 ------
 
 ``flow/backend.mk`` runs detailed routing and the ECO route with jemalloc
-(``ROUTE_MALLOC``), fails the stage if the library is missing, and takes a lock
-(``build/route.lock``) around both, so that two builds never route at once.
+(``ROUTE_MALLOC``) and fails the stage if the library is missing. It first
+took a lock (``build/route.lock``) around both, so that two builds never
+routed at once; the route gate below replaced it.
+
+Whole route, run a0-13
+----------------------
+
+Run a0-13 (863fdab) routed a0 with jemalloc at 12 threads, from its own
+global route. Its netlist differs from a0-12's only in the tree step (8 stray
+sinks moved, 249 padding buffers against 278), so the comparison is of two
+near-equal designs, not a controlled trial. Resident memory was sampled every
+30 s (``ps``), and the step's peak is ``/usr/bin/time``'s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - a0-12, C library
+     - a0-13, jemalloc
+   * - detailed route, elapsed
+     - 1 h 51 min
+     - 1 h 51 min (6,655 s)
+   * - peak memory of the step
+     - 26.5 GB
+     - 23.1 GB
+   * - passes and violations
+     - 17: 31,011, 6,567, 5,275, 884, 441, ..., 3, 3, 0
+     - 17: 31,901, 7,104, 6,367, 1,033, 565, ..., 5, 5, 0
+   * - wire, vias
+     - 652,126 um, 868,730
+     - 661,528 um, 875,469
+
+The largest resident size in each five minutes of a0-13's route: 22.5 GB in
+pass 0 (the first 40 minutes of routing), 17.5 GB in passes 1 and 2, 13.4 GB
+in passes 3 and 4, and under 4 GB from pass 5 on. Within pass 0 it rose and
+fell between about 5 and 22 GB with each batch of windows.
+
+Over a whole route, jemalloc saved no time that shows: pin access, where the
+trial found the gain, took 3 min 23 s of a0-13's 111 minutes, and the passes
+took what a0-12's took. It cut the peak by 3.4 GB. What it shows more usefully is where the memory is: in
+the first three passes. Two routes cannot both be in those passes at once,
+but one can start beside another that is past them, which is what
+``flow/route_gate.sh`` allows in place of the lock.
 
 Open
 ----
 
-- The saving and the peak memory over a whole route are not measured; the
-  next whole run gives both against a0-12.
 - Whether the route with jemalloc gives the same wires as with the C library
   was not compared. The router's results repeat at a fixed thread count;
   nothing here shows that they do not depend on the allocator.
+- jemalloc stays in the flow for its lower peak; its time effect over a
+  whole route is nil within what two different netlists show.
