@@ -301,5 +301,15 @@ design. None needed a design change.
      - minor
      - A register more than 40 um from its leaf joins the nearest leaf of its
        tree, or a buffer of its own past 50 um.
-     - signoff ``clocks``, next whole run (trial on a0-12's tree in
-       runs/a0-12-signoff.rst)
+     - signoff ``clocks``, run a0-13 (47.2 ps worst clock pin, SIGNOFF PASS)
+   * - DR-35
+     - b0's tree step hung a macro tap on another net in 21 of its 24 choices
+       after the first pass, each on a prediction that is off by tens of ps
+       for a long wire, the last move unmeasured. Bank 0's low half came out
+       at 341 ps at SS, its inputs drew hold buffers into bank 0's channel,
+       and global route after repair overflowed by 40 there (run b0-02).
+     - major for b0
+     - A macro tap moves only for a predicted gain of more than 10 ps over
+       its measured arrival (b0 only; a0 keeps its signed-off tree).
+     - run b0-03 (every macro within 285 to 302 ps, overflow 0); b0's first
+       whole run

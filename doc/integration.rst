@@ -100,14 +100,14 @@ capture points against the block's insertion delay:
      - a0
      - source
    * - mean arrival at the registers, SS / TT / FF
-     - 275.4 / 217.1 / 186.7 ps
-     - sign-off timing, run a0-12
+     - 280.6 / 221.3 / 190.6 ps
+     - sign-off timing, run a0-13
    * - earliest to latest sink, SS, macros included
-     - 279.2 to 320.8 ps
-     - ``make check-clock``, run a0-12
+     - 280.8 to 341.3 ps
+     - ``make check-clock``, run a0-13
    * - skew over every sink
-     - 41.6 ps
-     - ``make check-clock``, run a0-12
+     - 60.5 ps
+     - ``make check-clock``, run a0-13
 
 The two sources time the tree separately (sign-off with its own extraction,
 the clock check with the flow's), so their figures differ by a few ps. The
@@ -218,11 +218,11 @@ Revisions
 Open items
 ----------
 
-- Neither revision is signed off. Run a0-12 passed every check but the
-  clock pin slew at TT of one register (61.3 ps against 60 ps), and a stale
-  pending row. The README lists what is open.
-- b0 has passed its function checks and reached global route in a0's
-  floorplan, where it overflows in bank 0's channel; its layout and views
-  are not made yet (runs/b0-01).
+- Revision a0 is signed off at commit 863fdab (run a0-13, SIGNOFF PASS).
+  Its views here were written from that run's final database.
+- Revision b0 is not signed off. It has passed its function checks and
+  routes globally in a0's floorplan with 0 overflow (runs/b0-02-macro-taps.rst);
+  its detailed route, views and sign-off are not made yet, so b0's clock
+  figures and timing models are not available.
 - The SRAM macros are the kit's abstract models with a typical view only, so
   every figure that rests on their timing or power is an estimate.

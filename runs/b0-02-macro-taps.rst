@@ -185,4 +185,10 @@ What stays open
 - a0 keeps the old rule. Its own late macro (bank 1's low half, 340.1 ps at
   SS) costs hold buffers in a channel with room; a0's layout is signed off
   with it.
-- b0's detailed route, ECO and sign-off follow from this global route.
+- b0's detailed route has not finished. A trial on b0-03's global route at
+  3 threads, run inside an 18 GB memory limit beside a0-13's ECO route so
+  that it, not a0-13, would be stopped first, was stopped by that limit at
+  70% of the first pass (18.3 GB resident, 72 minutes into the step, 17,059
+  violations so far). A second trial at 6 threads without that limit was
+  still in its first pass, at up to 21 GB, when this record landed. b0's ECO
+  and sign-off follow from its route.

@@ -155,6 +155,16 @@ assertions only.
      - 0 (router, signoff)
      - 74,848 cells
 
+   * - a0-13 stray clock sinks moved, one uninterrupted run: SIGNOFF PASS
+     - 863fdab
+     - GDS; whole signoff run
+     - +20.5 (signoff)
+     - 0.0
+     - +4.5 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 75,126 cells
+
    * - b0-01 revision b0 in a0's floorplan, first build
      - 89b6b38
      - global route, stopped on overflow
@@ -197,7 +207,8 @@ Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 a0-11 `the whole run <a0-11-signoff.rst>`_, `select nets
 <a0-11-select-net.rst>`_, `static drop <a0-11-static-drop.rst>`_, `clock skew
 <a0-11-clock-skew.rst>`_ and `bench and protocol models
-<a0-11-bench-models.rst>`_, and `a0-12 the whole run <a0-12-signoff.rst>`_.
+<a0-11-bench-models.rst>`_, `a0-12 the whole run <a0-12-signoff.rst>`_, and `a0-13 the whole run,
+SIGNOFF PASS <a0-13-signoff.rst>`_.
 
 Revision b0: `b0-01 first build <b0-01-first-build.rst>`_, `b0-02 and b0-03
 bank 0's channel and the macro taps <b0-02-macro-taps.rst>`_.

@@ -9,17 +9,17 @@ vlsu-a0,bench_regs_per_pass,4
 vlsu-a0,bench_return_to_write_cycles,6
 vlsu-a0,bench_workload_end_ns,4240
 vlsu-a0,bench_workload_start_ns,195
-vlsu-a0,cell_area_um2,9882.82
+vlsu-a0,cell_area_um2,9906.53
 vlsu-a0,core_area_um2,28234.3
 vlsu-a0,die_area_um2,31293.1
 vlsu-a0,excepted_endpoints,297
 vlsu-a0,exceptions,17
-vlsu-a0,hold_slack_ns,0.003048
+vlsu-a0,hold_slack_ns,0.004457
 vlsu-a0,ld4_cycles_times_regs_per_pass,8
 vlsu-a0,max_delays_ns,11.176
 vlsu-a0,period_ns,1.176
-vlsu-a0,power_mw,113.133
-vlsu-a0,setup_slack_ns,0.025435
+vlsu-a0,power_mw,113.117
+vlsu-a0,setup_slack_ns,0.020488
 vlsu-a0,synth_cells,67366
 vlsu-a0,timed_endpoints,44878
-vlsu-a0,wire_length_um,652127
+vlsu-a0,wire_length_um,663278

@@ -9,62 +9,66 @@ ASAP7 with ten SRAM macros, timed at 850 MHz at the slow corner (SS, 0.63 V,
 100 C). Revision a0 is built here; revision b0 (quadword elements) follows as a
 patch set.
 
-<img src="runs/a0_12_route.png" width="480" alt="routed layout of revision a0">
+<img src="runs/a0_13_route.png" width="480" alt="routed layout of revision a0">
 
-Routed layout of revision a0, run a0-12 (commit 8350398): M5 (blue) and M6
+Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
 (green) routing, clock buffers and gates in red, the line buffer and micro-op
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: not signed off.** The RTL was frozen at commit 152a04d. Two later
-changes had reasons: 1648520 for the sign-off `rtl` check, and 76537ea for a
-data fault that the pipeline model found (DR-21). Run a0-12 took commit
-8350398 by one `make signoff` from an empty build folder with no restart. It
-reached GDS with 0 routing violations, and every timing, slew, drop, DRC, LVS,
-equivalence and bench item passed, as did the project's own checks. Two items
-failed: `clocks`, on the slew of one register's clock pin at TT (61.3 ps
-against 60 ps, a sink that the tree builder left 77 um from its leaf buffer),
-and `electrical`, only because the pending row of a0-11's scan_en miss was
-still listed after the fix had cleared it. The verdict is `SIGNOFF FAIL
-vlsu-a0 (not signed off): 26 passed; failed: clocks, electrical; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`. The tree step
-now moves such stray sinks (runs/a0-12-signoff.rst), and the next whole run
-judges it.
+**Status: revision a0 is signed off at commit 863fdab; revision b0 is not.**
+Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
+build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+with an empty pending list. The project's own checks passed on its final
+database: scan shift through all nine chains, the four-state run, the cell
+check and the clock check (runs/a0-13-signoff.rst). The RTL was frozen at
+commit 152a04d; two later changes had reasons: 1648520 for the sign-off `rtl`
+check, and 76537ea for a data fault that the pipeline model found (DR-21).
+
+The commits after 863fdab change what a0's build runs only in its schedule
+(the route gate in place of the route lock) and add the hand-off views and
+the `rebuilt` check; a0's stages and their scripts are otherwise the same.
+No whole run has yet been made at a later commit, so the sign-off stands for
+863fdab.
 
 Revision b0 (quadword elements) is specified, reviewed (DR-27 to DR-33),
 written as patches in `eco/b0`, and passes its function checks in CI. It fits
-a0's outline at 45.7% base utilization and has reached global route in a0's
-floorplan, where it overflows by 6 in bank 0's channel (runs/b0-01). Its
-layout, views and sign-off are not made yet.
+a0's outline at 45.7% base utilization. At 863fdab its global route overflowed
+by 40 after repair at bank 0's macro edges, where a late macro clock drew
+hold buffers (run b0-02); with the tree step's tap margin (8fb5933, b0 only)
+it routes globally with 0 overflow, setup -1.4 ps at SS and hold +1.3 ps at
+FF (b0-03). Its detailed route, ECO, views and sign-off are not made yet.
 
 ## Targets and results
 
-Revision a0, run a0-12 (commit 8350398), judged by `signoff` with its own
+Revision a0, run a0-13 (commit 863fdab), judged by `signoff` with its own
 extraction and 5% derates, unless noted.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock, slow corner | 1176 ps (850 MHz) | setup WNS +25.4 ps at SS (func); +184.6 ps at TT, +253.0 ps at FF | signoff `slack`, a0-12 |
-| hold, every corner | 0 ps | +3.0 ps at FF, +10.1 ps at TT, +17.8 ps at SS, both modes | signoff `slack`, a0-12 |
+| clock, slow corner | 1176 ps (850 MHz) | setup WNS +20.5 ps at SS (func); +166.0 ps at TT, +244.6 ps at FF | signoff `slack`, a0-13 |
+| hold, every corner | 0 ps | +4.5 ps at FF, +10.7 ps at TT, +17.3 ps at SS, both modes | signoff `slack`, a0-13 |
 | single-register loads | 1 per cycle | 1.0 cycle per op | bench `workload` |
 | four-register loads | 8 / REGS_PER_PASS cycles | 2.0 cycles at REGS_PER_PASS 4 | bench `workload` |
 | L1D return to VRF write | at most 7 cycles | 6 cycles, worst uncontended op | bench `workload` |
 | FFR update to next mask | 1 cycle | asserted on every bench run | bench |
-| size | about 50,000 cells | 67,376 at synthesis (macros aside), 74,848 after the ECO | signoff `size`, a0-12 |
+| size | about 50,000 cells | 67,366 at synthesis (macros aside), 75,126 placed after the ECO | signoff `size`, a0-13 |
 | die area | at most 31,294 um2 | 31,293 um2 (221.184 x 141.48 um, fixed at RTL freeze) | doc/plan.rst |
 | base utilization | 44% | 44.0% at freeze, 44.5% for the current netlist | doc/plan.rst |
-| SLVT share | at most 25% of cells | 1.9% | `check_cells.tcl`, a0-12 |
-| clock insertion, skew | 350 ps, 80 ps | 320.8 ps; skew 41.6 ps over every clk sink, macros included, with extracted parasitics | `check_clock.tcl`, a0-12 |
-| clock pin slew | 60 ps at TT | **61.3 ps** at one register of 9,866 (a sink 77 um from its leaf buffer) | signoff `clocks`, a0-12 |
-| slew, capacitance, fanout | Liberty's limits | no violation at any corner in either mode | signoff `electrical`, a0-12 |
-| routing | no overflow, no violations | global route overflow 0; detailed route and ECO route 0 violations; signoff `routing` and `drc` pass | a0-12 |
-| static IR drop | 3% per rail | 1.22% VDD, 1.35% VSS, at a payload macro | signoff `ir`, a0-12 |
-| power | none set | 113.1 mW, workload test at TT (77.6 mW in the macros) | signoff `power`, a0-12 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, a0-12 |
-| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-12 |
+| SLVT share | at most 25% of cells | 1.8% | `check_cells.tcl`, a0-13 |
+| clock insertion, skew | 350 ps, 80 ps | 341.3 ps; skew 60.5 ps over every clk sink, macros included, with extracted parasitics | `check_clock.tcl`, a0-13 |
+| clock pin slew | 60 ps at TT | 47.2 ps, worst of 9,866 register clock pins | signoff `clocks`, a0-13 |
+| slew, capacitance, fanout | Liberty's limits | no violation at any corner in either mode | signoff `electrical`, a0-13 |
+| routing | no overflow, no violations | global route overflow 0; detailed route and ECO route 0 violations; signoff `routing` and `drc` pass | a0-13 |
+| static IR drop | 3% per rail | 1.22% VDD, 1.35% VSS, at a payload macro | signoff `ir`, a0-13 |
+| power | none set | 113.1 mW, workload test at TT (77.6 mW in the macros) | signoff `power`, a0-13 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, a0-13 |
+| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-13 |
 | protocol models | no error or deadlock | both pass at two slots and two ports; the pipeline model's first run found DR-21 | `make model` |
 
-Revision b0, run b0-01 (commit 89b6b38), to global route only:
+Revision b0, runs b0-01 (commit 89b6b38) and b0-03 (commit 8fb5933), to
+global route only:
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -72,7 +76,7 @@ Revision b0, run b0-01 (commit 89b6b38), to global route only:
 | base utilization | about 48%, at most 48% | 45.7% (8,285 um2, +2.7% over a0) | `check_floorplan.tcl`, b0-01 |
 | pins, outline, macros | a0's | copied from a0's database; the floorplan check passes | `floorplan_frozen.tcl`, b0-01 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, b0 |
-| routing | no overflow | 6 overflows in bank 0's channel, before repair | b0-01 |
+| routing | no overflow | global route 0 after repair; setup -1.4 ps at SS, hold +1.3 ps at FF (flow's estimate) | b0-03 |
 
 ## Building and testing
 
@@ -94,16 +98,19 @@ own checks, and ends with a line of passed and failed steps.
 | `make scan-sim` | shift simulation through all nine chains of the stitched netlist |
 | `make check-clock` | clock insertion and skew over every `clk` sink |
 | `make scan-sim-final`, `make check-cells-final` | the shift simulation and the cell check on the final layout |
+| `make test-route-gate` | the route gate holds a second stand-in route back until the first one's fourth pass |
 | `make test-slots-overflow` | the intake's slot count check: quiet from random power-up, fires on two bad inputs |
 | `make model`, `make test-model` | the two Murphi protocol models (doc/models.rst), and broken variants that they must reject; outside CI |
-| `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side, the detailed routes one at a time), then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
+| `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side; a detailed or ECO route starts only while no other is in its first three passes), the hand-off views of each, then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
 
 `REV=b0` builds revision b0: make applies the patches of `eco/b0` to a copy
 of the sources in `build/src_b0`, and b0's floorplan is copied from a0's
 database after its power grid (`flow/floorplan_frozen.tcl`). `make
 compare-floorplan REV=b0` lists both revisions' pins and macros from their
 final databases and fails on any difference. `make views` builds the
-hand-off views of a revision (doc/integration.rst).
+hand-off views of a revision (doc/integration.rst); `make views-abstract`
+only its LEF abstract and pin order, which are committed in `views/`
+(generated files) and compared by `signoff`'s `rebuilt` check.
 
 Tools that the project needs, as installed on the build machine: the
 `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
@@ -130,27 +137,29 @@ copied into the repository.
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tests/` | CI driver, four-state check, scan shift check, bad-input cases |
 | `runs/` | table of runs, run records, layout picture |
+| `views/` | LEF abstract and pin order of the block (generated by `make views-abstract`) |
 
 ## Open items
 
-- Clock pin slew (signoff `clocks`, pending row): 61.3 ps at TT against
-  60 ps at `u_head.half_used[1]` in run a0-12, a register that the tree
-  builder hung on a leaf buffer 77 um away. The tree step now moves sinks
-  more than 40 um from their leaf to a nearer leaf, or behind a buffer of
-  their own (runs/a0-12-signoff.rst); the next whole run judges it.
-- No `make signoff` has yet reached SIGNOFF PASS. Run a0-12 failed on the
-  slew above and on a pending row that had outlived its miss; the commit
-  after it changes the tree step, so the next whole run must be from that
-  commit.
-- `make signoff` builds revision a0 only. b0's layout stops at global route
-  with 6 overflows in bank 0's channel, where the tree and its hold repair
-  put 249 more buffers than in a0 (runs/b0-01); its layout, views and
-  sign-off are open.
-- The design is about 35% above the planned 50,000 cells (67,376 at
-  synthesis in a0-11). The flops (9,866) are the cause, and REGS_PER_PASS
-  does not move size (runs/a0-01). The tree stage of a0-11 added 5,181 hold
-  buffers (a0-10: 3,997). 2,455 of them feed a register, 2,867 a gate in
-  front of one, and 88 a macro input (runs/a0-11-clock-skew.rst).
+- Revision b0 is not signed off. At 863fdab its global route overflowed
+  after repair (b0-02); with the tap margin (8fb5933) it routes globally
+  with 0 overflow (b0-03). Its detailed route has not finished: a trial at
+  3 threads inside an 18 GB memory limit was stopped by that limit at 70% of
+  the first pass (18.3 GB), and a trial at 6 threads was still in its first
+  pass when this commit landed. Its ECO, views and sign-off are open, and so
+  is the compare-floorplan record, which needs b0's final database.
+- Release 1.0 needs one `make signoff` that builds both revisions and gives
+  SIGNOFF PASS for each. Estimated from a0-13's stage times, with the route
+  gate, such a run takes about 5 h 30 min to 5 h 50 min; none has been made.
+  The route gate has not yet served a whole run.
+- No whole run has been made since 863fdab, so the `rebuilt` check (the
+  committed abstract and pin order against a run's views) has not yet been
+  judged by `signoff`.
+- The design is about 35% above the planned 50,000 cells (67,366 at
+  synthesis). The flops (9,866) are the cause, and REGS_PER_PASS does not
+  move size (runs/a0-01). The tree stage adds about 5,300 hold buffers
+  (5,283 in a0-13; a0-10: 3,997), and a0-13's ECO 331 more
+  (runs/a0-11-clock-skew.rst, runs/a0-13-signoff.rst).
 - Global route still estimates the slowest routed wires short, by 6 to 36 ps
   on placement buffers with 25 or 26 loads spread far (runs/a0-11-select-net.rst).
 - The pipeline model with every op shape runs past five minutes and is not
@@ -166,6 +175,12 @@ copied into the repository.
   only the macro's read pin and read data during reset, which no output uses,
   since the return register is cleared by reset. No rule of the specification
   lets a bench check tell either apart.
-- Detailed routing needs about 24 GB, and so does the ECO's route of a few
-  hundred nets, so two runs at those stages cannot go side by side on this
-  machine.
+- Detailed routing holds up to 23 GB in its first three passes, and the
+  ECO route up to 24 GB (a0-13), so two routes cannot both be in their first
+  passes on this machine; `flow/route_gate.sh` starts a route only when no
+  other is (runs/route-allocator.rst). jemalloc cut the peak by 3.4 GB and
+  saved no time over a whole route.
+- a0's tree keeps the old macro tap rule, which left bank 1's low half at
+  340 ps at SS on the route's parasitics; b0's uses the 10 ps margin
+  (runs/b0-02-macro-taps.rst). The last pass of tap moves is not measured in
+  either.
