@@ -31,7 +31,7 @@ scope=$(realpath -m "${ROUTE_GATE_SCOPE:-/}")
 # process's own, so it is read from that process's working folder.
 route_processes() {
   local pid comm args path
-  ps -eo pid=,comm=,args= | while read -r pid comm args; do
+  ps -ww -eo pid=,comm=,args= | while read -r pid comm args; do
     case "$comm" in openroad*) ;; *) continue ;; esac
     path=$(grep -oE -- '-log [^ ]+(6_4_0_droute|6_5_eco)\.log' <<< "$args" | head -n 1 | cut -d' ' -f2)
     [ -n "$path" ] || continue
@@ -72,7 +72,9 @@ done
 "$@" {fd}>&- &
 job=$!
 # Hold the lock until the route's process shows its log, or the command ends
-while kill -0 "$job" 2>/dev/null && ! route_processes | grep -q " $own\$"; do
+# (awk reads the whole list: with pipefail, a reader that stops at the first
+# match can fail the pipe)
+while kill -0 "$job" 2>/dev/null && ! route_processes | awk -v own="$own" '$2 == own { found = 1 } END { exit !found }'; do
   sleep 1
 done
 exec {fd}>&-
