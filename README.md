@@ -145,7 +145,8 @@ copied into the repository.
   after repair (b0-02); with the tap margin (8fb5933) it routes globally
   with 0 overflow (b0-03). Its detailed route has not finished: a trial at
   3 threads inside an 18 GB memory limit was stopped by that limit at 70% of
-  the first pass (18.3 GB), and a trial at 6 threads was still in its first
+  the first pass (18.3 GB), and a trial at 6 threads ended its first pass with
+  10,008 violations (a0-13: 31,901) at up to 21.5 GB and was in its second
   pass when this commit landed. Its ECO, views and sign-off are open, and so
   is the compare-floorplan record, which needs b0's final database.
 - Release 1.0 needs one `make signoff` that builds both revisions and gives
