@@ -1,4 +1,4 @@
-.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock test-route-gate
+.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock test-route-gate revision-table test-revision-table
 
 # Detailed routing and the ECO route took up to 26.5 GB (runs a0-10 to
 # a0-12), most of it in the first passes: a0-13's detailed route held up to
@@ -108,3 +108,13 @@ check-clock-cts: $(BUILD_DIR)/6_2_cts.odb
 # The gate must hold a second route back until the first one's fourth pass.
 test-route-gate:
 	tests/cases/route_gate.sh
+
+# One table of both revisions' closure figures from the run in build/ (after
+# make signoff): make revision-table RUN=name COMMIT=hash
+REVISION_TABLE = runs/revisions.rst
+revision-table:
+	python3 flow/revision_table.py $(RUN) $(COMMIT) $(REVISION_TABLE) a0:build b0:build
+
+# The table must come from complete inputs and stop on a lost figure.
+test-revision-table:
+	tests/cases/revision_table.sh

@@ -99,6 +99,7 @@ own checks, and ends with a line of passed and failed steps.
 | `make check-clock` | clock insertion and skew over every `clk` sink |
 | `make scan-sim-final`, `make check-cells-final` | the shift simulation and the cell check on the final layout |
 | `make test-route-gate` | the route gate holds a second stand-in route back until the first one's fourth pass |
+| `make test-revision-table` | the table of both revisions' figures (`make revision-table RUN=.. COMMIT=..`, after `make signoff`) is written from stand-in inputs and stops when a figure is lost |
 | `make test-slots-overflow` | the intake's slot count check: quiet from random power-up, fires on two bad inputs |
 | `make model`, `make test-model` | the two Murphi protocol models (doc/models.rst), and broken variants that they must reject; outside CI |
 | `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side; a detailed or ECO route starts only while no other is in its first three passes), the hand-off views of each, then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
