@@ -14,6 +14,11 @@
 #   ROUTE_THREADS detailed route and ECO route of both (12)
 set -uo pipefail
 
+# make signoff exports its own revision's REV, BUILD_DIR and RTL_FILES (a0's
+# by default). Left in the environment, they would send b0's make into a0's
+# build folder, since the Makefile sets them only when unset.
+unset REV BUILD_DIR RTL_FILES
+
 revs="${REVS:-a0 b0}"
 a0_threads="${A0_THREADS:-12}"
 b0_threads="${B0_THREADS:-3}"
@@ -59,7 +64,7 @@ config_of() {
 # LAYOUT
 flow() {
   local rev="$1"
-  step "$rev" flow make REV="$rev" THREADS="$(threads_of "$rev")" ROUTE_THREADS="$route_threads" gds
+  step "$rev" flow make REV="$rev" BUILD_DIR="build/vlsu_$rev" THREADS="$(threads_of "$rev")" ROUTE_THREADS="$route_threads" gds
 }
 
 # SIGN-OFF AND OWN CHECKS SIDE BY SIDE
