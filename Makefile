@@ -9,7 +9,7 @@ TIME = /usr/bin/time -f "%e s, %M kB" -o
 
 export REV BUILD_DIR RTL_FILES REGS_PER_PASS THREADS
 
-.PHONY: compare-floorplan test-compare-floorplan views views-abstract synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
+.PHONY: compare-floorplan test-compare-floorplan views views-abstract synth floorplan scan pdn place flow-ci check-floorplan test-check-floorplan image route-image clean ci function early xprop test-xprop test-slots-overflow check-cells test-check-cells scan-sim test-scan-sim scan-sim-final check-cells-final signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -109,6 +109,12 @@ test-check-floorplan: $(BUILD_DIR)/5_1_global.odb
 LEFS = $(shell ls $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*.lef | grep -v SRAM | paste -sd,)
 
 image: $(BUILD_DIR)/5_place.png
+
+# Picture of the final layout: M5 and M6 routing, clock buffers and gates
+route-image: $(BUILD_DIR)/6_final.png
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/stage_image.py
+	klayout -zz -rd layout=$(BUILD_DIR)/6_final.def -rd png=$@ -rd lefs=$(LEFS) -rd layers=M5,M6 -rd congestion= -r flow/stage_image.py
 
 $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/layout_image.py
 	env DB=$(BUILD_DIR)/5_place.odb DEF=$(BUILD_DIR)/5_place.def $(OPENROAD) flow/def.tcl > /dev/null
