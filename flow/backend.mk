@@ -17,7 +17,10 @@
 # (runs/route-allocator.rst).
 ROUTE_THREADS ?= $(THREADS)
 ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-OPENROAD_ROUTE = env LD_PRELOAD=$(ROUTE_MALLOC) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+# flow/setup.tcl sets the thread count from THREADS, over openroad's
+# -threads, so the route's THREADS is set here too (without it, b0's route
+# ran at b0's 3 threads in place of 12).
+OPENROAD_ROUTE = env LD_PRELOAD=$(ROUTE_MALLOC) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 ROUTE_LOCK = build/route.lock
 
 scan-stitch: $(BUILD_DIR)/6_1_stitch.odb
