@@ -22,6 +22,10 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # ran at b0's 3 threads in place of 12).
 OPENROAD_ROUTE = env LD_PRELOAD=$(ROUTE_MALLOC) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 ROUTE_LOCK = build/route.lock
+# The stages after the detailed route (fill, extraction, timing ECO, final
+# database) run at the route's count too: in make signoff they follow the
+# routes, when the other revision's stages no longer need the cores.
+OPENROAD_POST = env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 scan-stitch: $(BUILD_DIR)/6_1_stitch.odb
 cts: $(BUILD_DIR)/6_2_cts.odb
@@ -57,15 +61,15 @@ $(BUILD_DIR)/6_4_0_droute.odb: $(BUILD_DIR)/6_3_global_route.odb flow/route.tcl 
 	flow/route_gate.sh $(ROUTE_LOCK) $(BUILD_DIR)/6_4_0_droute.log $(TIME) $(BUILD_DIR)/6_4_0_droute.time env ROUTE_STEP=detail $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_4_0_droute.log flow/route.tcl
 
 $(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_4_0_droute.odb flow/corners.tcl
-	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=fill $(OPENROAD) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
+	$(TIME) $(BUILD_DIR)/6_4_route.time env ROUTE_STEP=fill $(OPENROAD_POST) -log $(BUILD_DIR)/6_4_route.log flow/route.tcl
 
 # Timing ECO on the routed database: extracted parasitics, setup and hold
 # repair, and a route of the touched nets, each a step of its own
 $(BUILD_DIR)/6_5_0_extract.spef: $(BUILD_DIR)/6_4_route.odb flow/eco.tcl
-	$(TIME) $(BUILD_DIR)/6_5_0_extract.time env ECO_STEP=extract $(OPENROAD) -log $(BUILD_DIR)/6_5_0_extract.log flow/eco.tcl
+	$(TIME) $(BUILD_DIR)/6_5_0_extract.time env ECO_STEP=extract $(OPENROAD_POST) -log $(BUILD_DIR)/6_5_0_extract.log flow/eco.tcl
 
 $(BUILD_DIR)/6_5_1_repair.odb: $(BUILD_DIR)/6_4_route.odb $(BUILD_DIR)/6_5_0_extract.spef flow/eco.tcl constraints/vlsu.func.sdc
-	$(TIME) $(BUILD_DIR)/6_5_1_repair.time env ECO_STEP=repair $(OPENROAD) -log $(BUILD_DIR)/6_5_1_repair.log flow/eco.tcl
+	$(TIME) $(BUILD_DIR)/6_5_1_repair.time env ECO_STEP=repair $(OPENROAD_POST) -log $(BUILD_DIR)/6_5_1_repair.log flow/eco.tcl
 
 $(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl flow/route_gate.sh
 	test -f $(ROUTE_MALLOC)
@@ -73,7 +77,7 @@ $(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl flow/route_
 
 # Final database, DEF, netlist, parasitics and GDS
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl
-	$(TIME) $(BUILD_DIR)/6_final.time $(OPENROAD) -log $(BUILD_DIR)/6_final.log flow/finish.tcl
+	$(TIME) $(BUILD_DIR)/6_final.time $(OPENROAD_POST) -log $(BUILD_DIR)/6_final.log flow/finish.tcl
 
 # GDS through the flow's merge, with the cells' layouts as instances. The
 # kit ships no layout for the fakeram and fakeregfile macros, so they stay

@@ -10,8 +10,8 @@
 # beside them. Thread counts are fixed per revision, since results repeat
 # exactly only at a given count:
 #   A0_THREADS    every stage of a0 (12)
-#   B0_THREADS    b0's stages before and after routing (3)
-#   ROUTE_THREADS detailed route and ECO route of both (12)
+#   B0_THREADS    b0's stages up to global route (3)
+#   ROUTE_THREADS detailed route and every stage after it, of both (12)
 set -uo pipefail
 
 # make signoff exports its own revision's REV, BUILD_DIR and RTL_FILES (a0's

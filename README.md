@@ -121,7 +121,8 @@ package `rumur`) with a C compiler for `make model`, and jemalloc (Debian
 package `libjemalloc2`), which detailed routing and the ECO route use in place
 of the C library's allocator (runs/route-allocator.rst). `THREADS` (default 8)
 sets the thread count of the flow stages; `make signoff` pins its own counts
-(`A0_THREADS` 12, `B0_THREADS` 3, `ROUTE_THREADS` 12). Nothing of the kit is
+(`A0_THREADS` 12 for a0's stages, `B0_THREADS` 3 for b0's stages up to global
+route, `ROUTE_THREADS` 12 for the detailed route and every stage after it). Nothing of the kit is
 copied into the repository.
 
 ## Contents
