@@ -218,11 +218,13 @@ Revisions
 Open items
 ----------
 
-- Revision a0 is signed off at commit 863fdab (run a0-13, SIGNOFF PASS).
+- Revision a0 is signed off at commit 863fdab (run a0-13, SIGNOFF PASS),
+  and again at 34fc657 with the same layout (run ab-01).
   Its views here were written from that run's final database.
 - Revision b0 is not signed off. It has passed its function checks and
-  routes globally in a0's floorplan with 0 overflow (runs/b0-02-macro-taps.rst);
-  its detailed route, views and sign-off are not made yet, so b0's clock
-  figures and timing models are not available.
+  routes globally in a0's floorplan with 0 overflow (runs/b0-02-macro-taps.rst,
+  and again in the two-revision run ab-01); its detailed route, views and
+  sign-off are not made yet, so b0's clock figures and timing models are not
+  available.
 - The SRAM macros are the kit's abstract models with a typical view only, so
   every figure that rests on their timing or power is an estimate.

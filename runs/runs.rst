@@ -195,6 +195,26 @@ assertions only.
      - not run
      - 76,233 cells after repair
 
+   * - ab-01 a0, first make signoff of both revisions
+     - 34fc657
+     - GDS; whole signoff run: SIGNOFF PASS, rebuilt judged
+     - +20.5 (signoff)
+     - 0.0
+     - +4.5 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 75,126 cells, layout as a0-13
+
+   * - ab-01 b0, same run
+     - 34fc657
+     - detailed route, stopped in its first pass (3 threads in place of 12)
+     - -1.4 (after repair at global route)
+     - -1.7
+     - +1.3 (FF, after repair)
+     - 0
+     - not run
+     - 4,694 hold buffers, as b0-03
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -212,3 +232,6 @@ SIGNOFF PASS <a0-13-signoff.rst>`_.
 
 Revision b0: `b0-01 first build <b0-01-first-build.rst>`_, `b0-02 and b0-03
 bank 0's channel and the macro taps <b0-02-macro-taps.rst>`_.
+
+Both revisions: `ab-01 the first make signoff of both revisions
+<ab-01-two-revisions.rst>`_.

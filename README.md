@@ -27,10 +27,14 @@ commit 152a04d; two later changes had reasons: 1648520 for the sign-off `rtl`
 check, and 76537ea for a data fault that the pipeline model found (DR-21).
 
 The commits after 863fdab change what a0's build runs only in its schedule
-(the route gate in place of the route lock) and add the hand-off views and
-the `rebuilt` check; a0's stages and their scripts are otherwise the same.
-No whole run has yet been made at a later commit, so the sign-off stands for
-863fdab.
+(the route gate in place of the route lock, and the thread counts of b0's
+stages) and add the hand-off views and the `rebuilt` check. Run ab-01, the
+first `make signoff` of both revisions (commit 34fc657), rebuilt a0 to the
+same final layout as a0-13: the final DEF (its date line aside) and netlist
+are identical, and the abstract and pin order that it wrote equal the
+committed ones. Its `signoff run` gave `SIGNOFF PASS vlsu-a0: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`, with `rebuilt` passed,
+and the own checks passed.
 
 Revision b0 (quadword elements) is specified, reviewed (DR-27 to DR-33),
 written as patches in `eco/b0`, and passes its function checks in CI. It fits
@@ -38,7 +42,9 @@ a0's outline at 45.7% base utilization. At 863fdab its global route overflowed
 by 40 after repair at bank 0's macro edges, where a late macro clock drew
 hold buffers (run b0-02); with the tree step's tap margin (8fb5933, b0 only)
 it routes globally with 0 overflow, setup -1.4 ps at SS and hold +1.3 ps at
-FF (b0-03). Its detailed route, ECO, views and sign-off are not made yet.
+FF (b0-03), and ab-01 repeated that. Its detailed route, ECO, views and
+sign-off are not made yet: in ab-01 its route ran at 3 threads in place of
+12 (runs/ab-01-two-revisions.rst) and was stopped in its first pass.
 
 ## Targets and results
 
@@ -145,19 +151,18 @@ copied into the repository.
 
 - Revision b0 is not signed off. At 863fdab its global route overflowed
   after repair (b0-02); with the tap margin (8fb5933) it routes globally
-  with 0 overflow (b0-03). Its detailed route has not finished: a trial at
-  3 threads inside an 18 GB memory limit was stopped by that limit at 70% of
-  the first pass (18.3 GB), and a trial at 6 threads ended its first pass with
-  10,008 violations (a0-13: 31,901) at up to 21.5 GB and was in its second
-  pass when this commit landed. Its ECO, views and sign-off are open, and so
-  is the compare-floorplan record, which needs b0's final database.
+  with 0 overflow (b0-03, and again in ab-01). No detailed route of b0 has
+  finished: trials at 3 and 6 threads were stopped (one by its memory limit,
+  one by the end of a session), and in ab-01 the route ran at 3 threads
+  because the flow took its count from THREADS (fixed in 6d1d08b) and was
+  stopped in its first pass. Its ECO, views and sign-off are open, and so is
+  the compare-floorplan record, which needs b0's final database.
 - Release 1.0 needs one `make signoff` that builds both revisions and gives
-  SIGNOFF PASS for each. Estimated from a0-13's stage times, with the route
-  gate, such a run takes about 5 h 30 min to 5 h 50 min; none has been made.
-  The route gate has not yet served a whole run.
-- No whole run has been made since 863fdab, so the `rebuilt` check (the
-  committed abstract and pin order against a run's views) has not yet been
-  judged by `signoff`.
+  SIGNOFF PASS for each; none has. From ab-01's stage times, with b0's
+  route and later stages at 12 threads, such a run takes about 6 h
+  (runs/ab-01-two-revisions.rst). The route gate served ab-01 as meant:
+  b0's route waited until a0's reached its fourth pass, and a0's ECO route
+  until no route was in its first passes.
 - The design is about 35% above the planned 50,000 cells (67,366 at
   synthesis). The flops (9,866) are the cause, and REGS_PER_PASS does not
   move size (runs/a0-01). The tree stage adds about 5,300 hold buffers
