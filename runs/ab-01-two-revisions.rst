@@ -101,7 +101,7 @@ b0's stages up to global route repeat b0-03 (8fb5933) at the same count:
 A trial of b0's route at 12 threads on ab-01's global route database
 (nice 5, beside a0's ``signoff run``) ended its first pass in 22 min 19 s
 with 10,008 violations, at a peak of 22.8 GB; it was in its second pass at
-landing and ends with the session.
+landing and was stopped there.
 
 What stays open
 ---------------
