@@ -153,7 +153,7 @@ copied into the repository.
   after repair (b0-02); with the tap margin (8fb5933) it routes globally
   with 0 overflow (b0-03, and again in ab-01). No detailed route of b0 has
   finished: trials at 3 and 6 threads were stopped (one by its memory limit,
-  one by the end of a session), and in ab-01 the route ran at 3 threads
+  one at landing), and in ab-01 the route ran at 3 threads
   because the flow took its count from THREADS (fixed in 6d1d08b) and was
   stopped in its first pass. Its ECO, views and sign-off are open, and so is
   the compare-floorplan record, which needs b0's final database.
