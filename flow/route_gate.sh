@@ -15,6 +15,14 @@
 # The lock is held from the check until the new route's process is there,
 # so two waiting routes never start together. The exit status is
 # COMMAND's.
+#
+# ROUTE_GATE_AFTER (a log file) makes this route wait, before it takes the
+# lock, until that route has logged the start of its fourth pass, or until
+# the file ROUTE_GATE_AFTER_END is there (the other route's flow has ended,
+# whether or not it routed). make signoff sends b0's route first this way:
+# it is the longer of the two and ends the run, and a0's route is not on the
+# run's critical path. The wait comes before the lock, so that the route
+# waited for can take it.
 set -uo pipefail
 
 lock="$1"
@@ -53,6 +61,25 @@ heavy_routes() {
     fi
   done | sort -u
 }
+
+after="${ROUTE_GATE_AFTER:-}"
+after_end="${ROUTE_GATE_AFTER_END:-}"
+if [ -n "$after" ]; then
+  [ -n "$after_end" ] || { echo "route_gate: ROUTE_GATE_AFTER needs ROUTE_GATE_AFTER_END"; exit 2; }
+  held=0
+  while ! grep -q 'Start 3rd optimization iteration' "$after" 2>/dev/null && [ ! -e "$after_end" ]; do
+    if [ $held -eq 0 ]; then
+      echo "route_gate: $log waits for $after to start its fourth pass"
+    fi
+    held=$((held + poll))
+    sleep "$poll"
+  done
+  if [ -e "$after_end" ] && ! grep -q 'Start 3rd optimization iteration' "$after" 2>/dev/null; then
+    echo "route_gate: $log goes on after about $held s: $after_end is there"
+  else
+    echo "route_gate: $log goes on after about $held s: $after is in its fourth pass"
+  fi
+fi
 
 exec {fd}> "$lock"
 flock "$fd"

@@ -7,7 +7,9 @@
 # Both revisions are built side by side. A detailed route or ECO route
 # starts only while no other route is in its first three passes, where its
 # memory peaks (flow/route_gate.sh, flow/backend.mk); every other stage runs
-# beside them. Thread counts are fixed per revision, since results repeat
+# beside them. b0's detailed route goes first: a0's waits for b0's fourth
+# pass (or the end of b0's flow), since b0's route is the longer and ends
+# the run. Thread counts are fixed per revision, since results repeat
 # exactly only at a given count:
 #   A0_THREADS    every stage of a0 (12)
 #   B0_THREADS    b0's stages up to global route (3)
@@ -64,7 +66,12 @@ config_of() {
 # LAYOUT
 flow() {
   local rev="$1"
-  step "$rev" flow make REV="$rev" BUILD_DIR="build/vlsu_$rev" THREADS="$(threads_of "$rev")" ROUTE_THREADS="$route_threads" gds
+  local order=()
+  if [ "$rev" = a0 ] && [[ " $revs " == *" b0 "* ]]; then
+    order=(ROUTE_GATE_AFTER="$PWD/build/vlsu_b0/6_4_0_droute.log" ROUTE_GATE_AFTER_END="$PWD/build/signoff-logs-b0/flow.end")
+  fi
+  step "$rev" flow env "${order[@]}" make REV="$rev" BUILD_DIR="build/vlsu_$rev" THREADS="$(threads_of "$rev")" ROUTE_THREADS="$route_threads" gds
+  touch "build/signoff-logs-$rev/flow.end"
 }
 
 # SIGN-OFF AND OWN CHECKS SIDE BY SIDE
@@ -116,6 +123,7 @@ for rev in $revs; do
   mkdir -p "build/signoff-logs-$rev"
   : > "build/signoff-logs-$rev/steps.txt"
   : > "build/signoff-logs-$rev/verdict.txt"
+  rm -f "build/signoff-logs-$rev/flow.end"
 done
 
 # a0's power grid database is the floorplan of every later revision, so it
