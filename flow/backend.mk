@@ -1,4 +1,4 @@
-.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock test-route-gate revision-table test-revision-table
+.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock test-route-gate test-route-fix revision-table test-revision-table
 
 # Detailed routing and the ECO route took up to 26.5 GB (runs a0-10 to
 # a0-12), most of it in the first passes: a0-13's detailed route held up to
@@ -68,10 +68,10 @@ $(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_4_0_droute.odb flow/corners.tcl
 $(BUILD_DIR)/6_5_0_extract.spef: $(BUILD_DIR)/6_4_route.odb flow/eco.tcl
 	$(TIME) $(BUILD_DIR)/6_5_0_extract.time env ECO_STEP=extract $(OPENROAD_POST) -log $(BUILD_DIR)/6_5_0_extract.log flow/eco.tcl
 
-$(BUILD_DIR)/6_5_1_repair.odb: $(BUILD_DIR)/6_4_route.odb $(BUILD_DIR)/6_5_0_extract.spef flow/eco.tcl constraints/vlsu.func.sdc
+$(BUILD_DIR)/6_5_1_repair.odb: $(BUILD_DIR)/6_4_route.odb $(BUILD_DIR)/6_5_0_extract.spef flow/eco.tcl flow/route_fix.tcl constraints/vlsu.func.sdc
 	$(TIME) $(BUILD_DIR)/6_5_1_repair.time env ECO_STEP=repair $(OPENROAD_POST) -log $(BUILD_DIR)/6_5_1_repair.log flow/eco.tcl
 
-$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl flow/route_gate.sh
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl flow/route_fix.tcl flow/route_gate.sh
 	test -f $(ROUTE_MALLOC)
 	flow/route_gate.sh $(ROUTE_LOCK) $(BUILD_DIR)/6_5_eco.log $(TIME) $(BUILD_DIR)/6_5_eco.time env ECO_STEP=route $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
 
@@ -125,3 +125,8 @@ revision-table:
 # The table must come from complete inputs and stop on a lost figure.
 test-revision-table:
 	tests/cases/revision_table.sh
+
+# The reader of the route's violation report must read a good report and
+# stop on bad ones.
+test-route-fix:
+	tclsh tests/cases/route_fix.tcl

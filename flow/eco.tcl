@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/route_fix.tcl
 
 # Timing ECO on the routed database, in three steps of their own:
 # extraction, repair, and a route of the nets that the repair touched.
@@ -143,6 +144,10 @@ if {$step eq "repair"} {
     lappend touched $name
   }
   puts "eco: [llength $touched] nets changed or added"
+
+  # VIOLATIONS LEFT BY THE DETAILED ROUTE (flow/route_fix.tcl)
+  set touched [edge_strips $block $build/6_4_route_drc.rpt $build/6_5_1_repair_strips.txt $touched]
+
   global_route -end_incremental -allow_congestion
   route_census repaired
 
@@ -191,6 +196,30 @@ if {$step eq "route"} {
     }
   }
   route_census routed
+
+  # The edge strips of the repair step go (the routed wires stay)
+  set f [open $build/6_5_1_repair_strips.txt]
+  set strips [split [string trim [read $f]] "\n"]
+  close $f
+  set removed 0
+  foreach entry $strips {
+    if {$entry eq ""} continue
+    lassign $entry layer_name x1 y1 x2 y2
+    set gone 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] == $x1 && [$box yMin] == $y1 && [$box xMax] == $x2 && [$box yMax] == $y2} {
+        odb::dbObstruction_destroy $obstruction
+        set gone 1
+        incr removed
+        break
+      }
+    }
+    if {!$gone} {
+      error "eco: edge strip $entry not found after the route"
+    }
+  }
+  puts "eco: $removed edge strips removed"
   check_antennas
   filler_placement $fillers
   global_connect

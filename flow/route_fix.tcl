@@ -1,0 +1,145 @@
+# Fixes for violations that a detailed route left (flow/eco.tcl)
+
+# Violations that a detailed route left, from its report, as
+# {type sources layer x1 y1 x2 y2} (um). A line of any other form stops the
+# stage: an unread report is never taken for an empty one.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "eco: no violation report $report"
+  }
+  set f [open $report]
+  set lines [split [read $f] "\n"]
+  close $f
+  set found {}
+  set type ""
+  set sources ""
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^violation type: (.+)$} $line -> t]} {
+      if {$type ne ""} { error "eco: violation without a box in $report" }
+      set type $t
+      set sources ""
+    } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+      if {$type eq ""} { error "eco: sources before a violation type in $report" }
+    } elseif {[regexp {^\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
+      if {$type eq ""} { error "eco: box before a violation type in $report" }
+      lappend found [list $type $sources $layer $x1 $y1 $x2 $y2]
+      set type ""
+    } else {
+      error "eco: unread line in $report: $line"
+    }
+  }
+  if {$type ne ""} { error "eco: violation without a box in $report" }
+  return $found
+}
+
+# A violation between a net and a macro that the route's passes did not
+# remove: run ab-02 left two in b0, M2 line ends of one net 13 nm from bank
+# 0's low macro, where the net ran on the M3 track next to the macro's edge
+# and left it by M2 stubs, through the last 13 passes. The net's wires go,
+# and the violation's layer and the one above are blocked in a strip
+# along that edge (0.05 um wide, over the violations' span and
+# 0.5 um beyond), so that the ECO route takes the net off the
+# edge track. The strips are removed after the ECO route. Other
+# violations are left to the ECO route as they are.
+# Returns the touched nets with the nets whose wires went, and writes the
+# strips to strips_file, one "layer x1 y1 x2 y2" (database units) a line.
+proc edge_strips {block report strips_file touched} {
+  set dbu [$block getDefUnits]
+  set strip [expr {round(0.05 * $dbu)}]
+  set reach [expr {round(0.5 * $dbu)}]
+  set edges [dict create]
+  set left 0
+  foreach violation [route_violations $report] {
+    lassign $violation type sources layer x1 y1 x2 y2
+    set macro ""
+    set nets {}
+    # Split on spaces, not as a list, so that escaped names keep their
+    # backslashes, as the database spells them
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set macro $inst
+        }
+      } elseif {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets $name
+      }
+    }
+    if {$macro eq "" || [llength $nets] == 0} {
+      puts "eco: route violation $type on $layer at ($x1, $y1) is not between a net and a macro; left to the ECO route"
+      incr left
+      continue
+    }
+    set box [$macro getBBox]
+    lassign [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]] vx1 vy1 vx2 vy2
+    set gaps [list east [expr {abs($vx1 - [$box xMax])}] west [expr {abs($vx2 - [$box xMin])}] \
+                north [expr {abs($vy1 - [$box yMax])}] south [expr {abs($vy2 - [$box yMin])}]]
+    set edge ""
+    set nearest ""
+    foreach {side gap} $gaps {
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+        set edge $side
+      }
+    }
+    if {$edge in {east west}} {
+      set span [list $vy1 $vy2]
+    } else {
+      set span [list $vx1 $vx2]
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name from the route's violation report"
+      }
+      set key [list [$macro getName] $edge $layer]
+      if {[dict exists $edges $key]} {
+        lassign [dict get $edges $key] low high
+        set span [list [expr {min($low, [lindex $span 0])}] [expr {max($high, [lindex $span 1])}]]
+      }
+      dict set edges $key $span
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      if {$name ni $touched} {
+        lappend touched $name
+      }
+      puts "eco: route violation $type on $layer at ($x1, $y1) between $name and [$macro getName], $edge edge: the net's wires removed"
+    }
+  }
+  set strips {}
+  set tech [[ord::get_db] getTech]
+  dict for {key span} $edges {
+    lassign $key name edge layer_name
+    set box [[$block findInst $name] getBBox]
+    lassign $span low high
+    set low [expr {$low - $reach}]
+    set high [expr {$high + $reach}]
+    switch $edge {
+      east  { set rect [list [$box xMax] $low [expr {[$box xMax] + $strip}] $high] }
+      west  { set rect [list [expr {[$box xMin] - $strip}] $low [$box xMin] $high] }
+      north { set rect [list $low [$box yMax] $high [expr {[$box yMax] + $strip}]] }
+      south { set rect [list $low [expr {[$box yMin] - $strip}] $high [$box yMin]] }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco: no layer $layer_name from the route's violation report"
+    }
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    foreach blocked [list $layer $above] {
+      if {$blocked eq "NULL"} continue
+      odb::dbObstruction_create $block $blocked {*}$rect
+      lappend strips [list [$blocked getName] {*}$rect]
+      puts "eco: [$blocked getName] blocked at the $edge edge of $name, [format {(%.3f, %.3f) - (%.3f, %.3f)} {*}[lmap v $rect {expr {double($v) / $dbu}}]]"
+    }
+  }
+  puts "eco: [llength $strips] edge strips, $left route violations left as they are"
+  set f [open $strips_file w]
+  foreach entry $strips {
+    puts $f $entry
+  }
+  close $f
+  return $touched
+}
