@@ -219,12 +219,14 @@ Open items
 ----------
 
 - Revision a0 is signed off at commit 863fdab (run a0-13, SIGNOFF PASS),
-  and again at 34fc657 with the same layout (run ab-01).
+  and again at 34fc657 and cc58c29 with the same layout (runs ab-01 and
+  ab-02).
   Its views here were written from that run's final database.
 - Revision b0 is not signed off. It has passed its function checks and
   routes globally in a0's floorplan with 0 overflow (runs/b0-02-macro-taps.rst,
-  and again in the two-revision run ab-01); its detailed route, views and
-  sign-off are not made yet, so b0's clock figures and timing models are not
-  available.
+  and again in the two-revision runs ab-01 and ab-02). Its one finished
+  detailed route (ab-02) left two M2 spacing violations at the east edge of
+  bank 0's low macro; its views and sign-off are not made yet, so b0's clock
+  figures and timing models are not available.
 - The SRAM macros are the kit's abstract models with a typical view only, so
   every figure that rests on their timing or power is an estimate.

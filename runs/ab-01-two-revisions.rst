@@ -60,7 +60,9 @@ b0's route at 3 threads
 ``flow/setup.tcl`` sets the thread count from THREADS, and the route
 recipes gave openroad ``-threads 12`` but left THREADS at b0's 3, so the
 route's log read "Using 3 thread(s)". After 90 minutes it was still in
-its first pass (30% at 37,044 violations), and a0's ECO route was waiting
+its first pass (its log ends at 30% of that pass; the figure of 37,044
+violations first given here is the end of the 12-thread trial's first pass
+below), and a0's ECO route was waiting
 for it, so it was stopped at 3:57 and b0's flow failed there. 6d1d08b gives
 the routes THREADS=ROUTE_THREADS, and 254e3c8 runs every stage after the
 detailed route at ROUTE_THREADS too. a0's counts are unchanged (12).
@@ -100,8 +102,10 @@ b0's stages up to global route repeat b0-03 (8fb5933) at the same count:
 
 A trial of b0's route at 12 threads on ab-01's global route database
 (nice 5, beside a0's ``signoff run``) ended its first pass in 22 min 19 s
-with 10,008 violations, at a peak of 22.8 GB; it was in its second pass at
-landing and was stopped there.
+with 37,044 violations, at a peak of 22.8 GB; it was in its second pass at
+landing and was stopped there. (Corrected after run ab-02: this record first
+gave 10,008 for the first pass, which is the second pass's figure; the log
+prints a pass's count after the line that starts the next pass.)
 
 What stays open
 ---------------

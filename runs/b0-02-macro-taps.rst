@@ -190,7 +190,8 @@ What stays open
   that it, not a0-13, would be stopped first, was stopped by that limit at
   70% of the first pass (18.3 GB resident, 72 minutes into the step, 17,059
   violations so far). A second trial at 6 threads, with a 26 GB limit, ended
-  its first pass after 47 min 33 s with 10,008 violations (a0-13 at 12
-  threads: 31,901) at up to 21.5 GB resident, and was in its second pass
+  its first pass after 47 min 33 s with 37,044 violations (a0-13 at 12
+  threads: 31,901; corrected after run ab-02, this record first gave
+  10,008, the second pass's figure) at up to 21.5 GB resident, and was in its second pass
   when this record landed; the stop ends it. b0's ECO and sign-off follow
   from its route.

@@ -215,6 +215,26 @@ assertions only.
      - not run
      - 4,694 hold buffers, as b0-03
 
+   * - ab-02 a0, second make signoff of both revisions
+     - cc58c29
+     - GDS; whole signoff run: SIGNOFF PASS
+     - +20.5 (signoff)
+     - 0.0
+     - +4.5 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 75,126 cells, layout as a0-13
+
+   * - ab-02 b0, same run
+     - cc58c29
+     - detailed route at 12 threads, 64 passes, 2 violations left; run stopped in b0's ECO route (see record)
+     - -1.4 (after repair at global route)
+     - -1.7
+     - +1.3 (FF, after repair)
+     - 0
+     - 2 (router: M2 spacing at bank 0's low macro)
+     - 4,694 hold buffers, as b0-03
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -234,4 +254,4 @@ Revision b0: `b0-01 first build <b0-01-first-build.rst>`_, `b0-02 and b0-03
 bank 0's channel and the macro taps <b0-02-macro-taps.rst>`_.
 
 Both revisions: `ab-01 the first make signoff of both revisions
-<ab-01-two-revisions.rst>`_.
+<ab-01-two-revisions.rst>`_, `ab-02 the second <ab-02-two-revisions.rst>`_.

@@ -16,7 +16,7 @@ Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: revision a0 is signed off at commit 863fdab; revision b0 is not.**
+**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657 and cc58c29 with the same layout); revision b0 is not.**
 Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
 build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
@@ -34,7 +34,8 @@ same final layout as a0-13: the final DEF (its date line aside) and netlist
 are identical, and the abstract and pin order that it wrote equal the
 committed ones. Its `signoff run` gave `SIGNOFF PASS vlsu-a0: 29 passed; not
 applicable: frozen, antenna, levels, faults, record`, with `rebuilt` passed,
-and the own checks passed.
+and the own checks passed. Run ab-02 (commit cc58c29) did the same again:
+the same layout and the same verdict (runs/ab-02-two-revisions.rst).
 
 Revision b0 (quadword elements) is specified, reviewed (DR-27 to DR-33),
 written as patches in `eco/b0`, and passes its function checks in CI. It fits
@@ -42,9 +43,11 @@ a0's outline at 45.7% base utilization. At 863fdab its global route overflowed
 by 40 after repair at bank 0's macro edges, where a late macro clock drew
 hold buffers (run b0-02); with the tree step's tap margin (8fb5933, b0 only)
 it routes globally with 0 overflow, setup -1.4 ps at SS and hold +1.3 ps at
-FF (b0-03), and ab-01 repeated that. Its detailed route, ECO, views and
-sign-off are not made yet: in ab-01 its route ran at 3 threads in place of
-12 (runs/ab-01-two-revisions.rst) and was stopped in its first pass.
+FF (b0-03), and ab-01 and ab-02 repeated that. In ab-02 its detailed route
+ran at 12 threads for 3 h 36 min and ended its 64 passes with two M2
+spacing violations between one net and bank 0's low macro, at the macro's
+east edge (runs/ab-02-two-revisions.rst). Its ECO, views and sign-off are
+not made yet: ab-02 was stopped at landing before them.
 
 ## Targets and results
 
@@ -104,11 +107,12 @@ own checks, and ends with a line of passed and failed steps.
 | `make scan-sim` | shift simulation through all nine chains of the stitched netlist |
 | `make check-clock` | clock insertion and skew over every `clk` sink |
 | `make scan-sim-final`, `make check-cells-final` | the shift simulation and the cell check on the final layout |
-| `make test-route-gate` | the route gate holds a second stand-in route back until the first one's fourth pass |
+| `make test-route-gate` | the route gate holds a second stand-in route back until the first one's fourth pass, and a route sent after another (a0's, in `make signoff`) until that one's fourth pass or the end of its flow |
+| `make test-route-fix` | the reader of the detailed route's violation report (used by the ECO's edge strips) reads a good report and stops on a stray line, a violation without a box and a missing report |
 | `make test-revision-table` | the table of both revisions' figures (`make revision-table RUN=.. COMMIT=..`, after `make signoff`) is written from stand-in inputs and stops when a figure is lost |
 | `make test-slots-overflow` | the intake's slot count check: quiet from random power-up, fires on two bad inputs |
 | `make model`, `make test-model` | the two Murphi protocol models (doc/models.rst), and broken variants that they must reject; outside CI |
-| `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side; a detailed or ECO route starts only while no other is in its first three passes), the hand-off views of each, then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
+| `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side; a detailed or ECO route starts only while no other is in its first three passes, and b0's detailed route goes before a0's), the hand-off views of each, then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
 
 `REV=b0` builds revision b0: make applies the patches of `eco/b0` to a copy
 of the sources in `build/src_b0`, and b0's floorplan is copied from a0's
@@ -151,18 +155,24 @@ copied into the repository.
 
 - Revision b0 is not signed off. At 863fdab its global route overflowed
   after repair (b0-02); with the tap margin (8fb5933) it routes globally
-  with 0 overflow (b0-03, and again in ab-01). No detailed route of b0 has
-  finished: trials at 3 and 6 threads were stopped (one by its memory limit,
-  one at landing), and in ab-01 the route ran at 3 threads
-  because the flow took its count from THREADS (fixed in 6d1d08b) and was
-  stopped in its first pass. Its ECO, views and sign-off are open, and so is
-  the compare-floorplan record, which needs b0's final database.
+  with 0 overflow (b0-03, and again in ab-01 and ab-02). Its first finished
+  detailed route (ab-02, 12 threads, 3 h 36 min) ended with two M2 spacing
+  violations: net `bank_write_data[657]` ends 13 nm from the east edge of
+  `u_linebuf.u_bank0_lo.u_macro` (x = 70.29 um) at y = 109.39 and
+  116.51 um, and the router's last 13 passes did not move them. From
+  8af55ce the ECO blocks M2 and M3 in a 0.05 um strip along the macro's
+  edge there and routes the net again (a0 is unchanged: its route leaves no
+  violation). Its trial on ab-02's databases was stopped by the landing
+  in the fourth pass of the ECO route, so it is not known to work. b0's ECO, views and
+  sign-off are open, and so is the compare-floorplan record, which needs
+  b0's final database. After the ECO repair b0's setup margin was +1.8 ps at
+  SS on the flow's parasitics.
 - Release 1.0 needs one `make signoff` that builds both revisions and gives
-  SIGNOFF PASS for each; none has. From ab-01's stage times, with b0's
-  route and later stages at 12 threads, such a run takes about 6 h
-  (runs/ab-01-two-revisions.rst). The route gate served ab-01 as meant:
-  b0's route waited until a0's reached its fourth pass, and a0's ECO route
-  until no route was in its first passes.
+  SIGNOFF PASS for each; none has. In ab-02 b0's route, the longer of the
+  two, waited 41 minutes for a0's fourth pass, and b0's sign-off would have
+  ended at about 6:10. From f12d881 b0's route goes first and a0's waits for
+  its fourth pass, which from ab-02's stage times ends the run at about
+  5 h 20 min (runs/ab-02-two-revisions.rst).
 - The design is about 35% above the planned 50,000 cells (67,366 at
   synthesis). The flops (9,866) are the cause, and REGS_PER_PASS does not
   move size (runs/a0-01). The tree stage adds about 5,300 hold buffers
