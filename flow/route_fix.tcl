@@ -36,17 +36,19 @@ proc route_violations {report} {
 # A violation between a net and a macro that the route's passes did not
 # remove: run ab-02 left two in b0, M2 line ends of one net 13 nm from bank
 # 0's low macro, where the net ran on the M3 track next to the macro's edge
-# and left it by M2 stubs, through the last 13 passes. The net's wires go,
-# and the violation's layer and the one above are blocked in a strip
-# along that edge (0.05 um wide, over the violations' span and
-# 0.5 um beyond), so that the ECO route takes the net off the
-# edge track. The strips are removed after the ECO route. Other
-# violations are left to the ECO route as they are.
+# and left it by M2 stubs (the stubs' vias sit on that track), through the
+# last 13 passes. The net's wires go, and the layer above the violation is
+# blocked along that edge, over the violations' span and 0.5 um beyond, from
+# the edge to the far side of that layer's first track outside the macro,
+# so that the ECO route puts no via on that track. The strip ends one
+# minimum spacing short of the next track's wires (a wider strip, 0.05 um
+# on both layers, made the wires of three nets on the next M3 track
+# illegal in ab-02's trial). The strips are removed after the ECO route.
+# Other violations are left to the ECO route as they are.
 # Returns the touched nets with the nets whose wires went, and writes the
 # strips to strips_file, one "layer x1 y1 x2 y2" (database units) a line.
 proc edge_strips {block report strips_file touched} {
   set dbu [$block getDefUnits]
-  set strip [expr {round(0.05 * $dbu)}]
   set reach [expr {round(0.5 * $dbu)}]
   set edges [dict create]
   set left 0
@@ -117,23 +119,45 @@ proc edge_strips {block report strips_file touched} {
     lassign $span low high
     set low [expr {$low - $reach}]
     set high [expr {$high + $reach}]
-    switch $edge {
-      east  { set rect [list [$box xMax] $low [expr {[$box xMax] + $strip}] $high] }
-      west  { set rect [list [expr {[$box xMin] - $strip}] $low [$box xMin] $high] }
-      north { set rect [list $low [$box yMax] $high [expr {[$box yMax] + $strip}]] }
-      south { set rect [list $low [expr {[$box yMin] - $strip}] $high [$box yMin]] }
-    }
     set layer [$tech findLayer $layer_name]
     if {$layer eq "NULL"} {
       error "eco: no layer $layer_name from the route's violation report"
     }
     set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
-    foreach blocked [list $layer $above] {
-      if {$blocked eq "NULL"} continue
-      odb::dbObstruction_create $block $blocked {*}$rect
-      lappend strips [list [$blocked getName] {*}$rect]
-      puts "eco: [$blocked getName] blocked at the $edge edge of $name, [format {(%.3f, %.3f) - (%.3f, %.3f)} {*}[lmap v $rect {expr {double($v) / $dbu}}]]"
+    if {$above eq "NULL"} {
+      error "eco: no routing layer above $layer_name for the edge strip of $name"
     }
+    # The first track of the layer above that runs along the edge outside
+    # the macro, and the strip from the edge to that track's far side
+    set along [expr {$edge in {east west} ? "VERTICAL" : "HORIZONTAL"}]
+    if {[$above getDirection] ne $along} {
+      error "eco: [$above getName] does not run along the $edge edge of $name"
+    }
+    set grid [$block findTrackGrid $above]
+    if {$grid eq "NULL"} {
+      error "eco: no track grid on [$above getName]"
+    }
+    set tracks [lsort -integer [expr {$along eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]]
+    set half [expr {[$above getWidth] / 2}]
+    set track ""
+    switch $edge {
+      east  { foreach t $tracks { if {$t - $half >= [$box xMax]} { set track $t; break } } }
+      north { foreach t $tracks { if {$t - $half >= [$box yMax]} { set track $t; break } } }
+      west  { foreach t [lreverse $tracks] { if {$t + $half <= [$box xMin]} { set track $t; break } } }
+      south { foreach t [lreverse $tracks] { if {$t + $half <= [$box yMin]} { set track $t; break } } }
+    }
+    if {$track eq ""} {
+      error "eco: no [$above getName] track outside the $edge edge of $name"
+    }
+    switch $edge {
+      east  { set rect [list [$box xMax] $low [expr {$track + $half}] $high] }
+      west  { set rect [list [expr {$track - $half}] $low [$box xMin] $high] }
+      north { set rect [list $low [$box yMax] $high [expr {$track + $half}]] }
+      south { set rect [list $low [expr {$track - $half}] $high [$box yMin]] }
+    }
+    odb::dbObstruction_create $block $above {*}$rect
+    lappend strips [list [$above getName] {*}$rect]
+    puts "eco: [$above getName] blocked at the $edge edge of $name up to its track at [format %.3f [expr {double($track) / $dbu}]], [format {(%.3f, %.3f) - (%.3f, %.3f)} {*}[lmap v $rect {expr {double($v) / $dbu}}]]"
   }
   puts "eco: [llength $strips] edge strips, $left route violations left as they are"
   set f [open $strips_file w]
