@@ -30,7 +30,7 @@ OPENROAD_POST = env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threa
 scan-stitch: $(BUILD_DIR)/6_1_stitch.odb
 cts: $(BUILD_DIR)/6_2_cts.odb
 route: $(BUILD_DIR)/6_4_route.odb
-eco: $(BUILD_DIR)/6_5_eco.odb
+eco: $(BUILD_DIR)/6_5_fix.odb
 finish: $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -75,8 +75,14 @@ $(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_5_1_repair.odb flow/eco.tcl flow/route_
 	test -f $(ROUTE_MALLOC)
 	flow/route_gate.sh $(ROUTE_LOCK) $(BUILD_DIR)/6_5_eco.log $(TIME) $(BUILD_DIR)/6_5_eco.time env ECO_STEP=route $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_5_eco.log flow/eco.tcl
 
+# The last violations of the ECO route, if any: their nets are routed again
+# (a route too, so it passes the gate)
+$(BUILD_DIR)/6_5_fix.odb: $(BUILD_DIR)/6_5_eco.odb flow/eco.tcl flow/route_fix.tcl flow/route_gate.sh
+	test -f $(ROUTE_MALLOC)
+	flow/route_gate.sh $(ROUTE_LOCK) $(BUILD_DIR)/6_5_fix.log $(TIME) $(BUILD_DIR)/6_5_fix.time env ECO_STEP=fix $(OPENROAD_ROUTE) -log $(BUILD_DIR)/6_5_fix.log flow/eco.tcl
+
 # Final database, DEF, netlist, parasitics and GDS
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_eco.odb flow/finish.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_fix.odb flow/finish.tcl
 	$(TIME) $(BUILD_DIR)/6_final.time $(OPENROAD_POST) -log $(BUILD_DIR)/6_final.log flow/finish.tcl
 
 # GDS through the flow's merge, with the cells' layouts as instances. The

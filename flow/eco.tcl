@@ -41,6 +41,39 @@ proc route_census {stage} {
   puts "eco $stage: $nets signal nets, $wired with wires, $guided with guides"
 }
 
+# ROUTE
+# The router keeps nets that still carry wires and routes the others. It can
+# stop in pin access with DRT-1231 on a pin of a net that the repair did not
+# touch, when a moved neighbour blocks the access that its old wire used.
+# The wires of those nets go too and the route starts again, at most three
+# times; any other error, or one that names no pin, ends the stage. Logs go
+# to PREFIX_droute_N.log and the violations left to PREFIX_drc.rpt.
+proc eco_route {block build prefix} {
+  set attempt 0
+  while 1 {
+    set route_log $build/${prefix}_droute_$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $build/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1]} err]} break
+    set f [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $f]]
+    close $f
+    if {$err ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 3} {
+      error "eco: detailed_route stopped ($err), attempt $attempt"
+    }
+    foreach {- pin} $pins {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: DRT-1231 at $pin, wires of [[$iterm getNet] getName] removed"
+    }
+  }
+}
+
 if {$step eq "extract"} {
   # PARASITICS
   # The kit has one set of extraction rules, read for both corners.
@@ -165,36 +198,7 @@ if {$step eq "route"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   route_census before
 
-  # ROUTE
-  # The router keeps nets that still carry wires and routes the others. It
-  # can stop in pin access with DRT-1231 on a pin of a net that the repair
-  # did not touch, when a moved neighbour blocks the access that its old
-  # wire used. The wires of those nets go too and the route starts again, at
-  # most three times; any other error, or one that names no pin, ends the
-  # stage.
-  set attempt 0
-  while 1 {
-    set route_log $build/6_5_eco_droute_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $build/6_5_eco_drc.rpt -droute_end_iter 64 -verbose 1]} err]} break
-    set f [open $route_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $f]]
-    close $f
-    if {$err ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 3} {
-      error "eco: detailed_route stopped ($err), attempt $attempt"
-    }
-    foreach {- pin} $pins {
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: DRT-1231 at $pin, wires of [[$iterm getNet] getName] removed"
-    }
-  }
+  eco_route $block $build 6_5_eco
   route_census routed
 
   # The edge strips of the repair step go (the routed wires stay)
@@ -225,6 +229,61 @@ if {$step eq "route"} {
   global_connect
   check_placement
   save_stage 6_5_eco
+  cell_count
+  exit
+}
+
+# LAST VIOLATIONS
+# The ECO route can end its passes with a few violations that its later
+# passes do not move: b0 on run ab-02's route ended at two (a V4 cut spacing
+# and an M5 short) from its fifteenth pass to its last. This step reads the
+# ECO route's report; if it lists violations, the wires of every signal net
+# that a violation names go, and the router runs again on the database,
+# where those nets are the only unrouted ones (their guides stay). A second
+# round does the same with what the first left. An empty report changes
+# nothing (a0). Violations that no round removes stay in the database and
+# are printed, for the sign-off to judge.
+if {$step eq "fix"} {
+  load_stage 6_5_eco
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set report $build/6_5_eco_drc.rpt
+  set round 0
+  while 1 {
+    set left [llength [route_violations $report]]
+    puts "eco fix: $left violations in $report"
+    if {$left == 0} break
+    if {$round == 2} {
+      puts "eco fix: $left violations left after $round rounds"
+      break
+    }
+    incr round
+    if {$round == 1} {
+      remove_fillers
+    }
+    set nets [violation_nets $block $report]
+    if {[llength $nets] == 0} {
+      puts "eco fix: no signal net named in the violations left"
+      break
+    }
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco fix: round $round, wires of [llength $nets] nets removed: [join $nets {, }]"
+    eco_route $block $build 6_5_fix_$round
+    set report $build/6_5_fix_${round}_drc.rpt
+  }
+  if {$round > 0} {
+    route_census fixed
+    check_antennas
+    filler_placement $fillers
+    global_connect
+    check_placement
+  }
+  save_stage 6_5_fix
   cell_count
   exit
 }

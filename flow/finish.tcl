@@ -1,5 +1,5 @@
 source flow/corners.tcl
-load_stage 6_5_eco
+load_stage 6_5_fix
 
 # FINAL VIEWS
 # The database and the DEF are written before extraction, which drops the

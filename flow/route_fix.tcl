@@ -167,3 +167,30 @@ proc edge_strips {block report strips_file touched} {
   close $f
   return $touched
 }
+
+# The signal nets that the violations of a route's report name, each once,
+# as the database spells them. A violation that names none (only power,
+# ground, cells or macros) is printed and left.
+proc violation_nets {block report} {
+  set names {}
+  foreach violation [route_violations $report] {
+    lassign $violation type sources layer x1 y1 x2 y2
+    set found 0
+    foreach source [split [string trim $sources] " "] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name from the route's violation report"
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set found 1
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+    if {!$found} {
+      puts "eco: route violation $type on $layer at ($x1, $y1) names no signal net ($sources); left as it is"
+    }
+  }
+  return $names
+}

@@ -9,8 +9,10 @@
 # (runs/a0-13-signoff.rst). Two routes both in their first passes would not
 # fit in the machine's 47 GB; one in its first passes beside one past them
 # does. A route counts as heavy from its start until its log shows the start
-# of the fourth pass ("Start 3rd optimization iteration"); the ECO route is
-# a detailed route too and is judged the same way.
+# of the fourth pass ("Start 3rd optimization iteration"); the ECO route and
+# the fix of its last violations are detailed routes too and are judged the
+# same way (a second round of the fix counts as past its first passes once
+# the first round has logged its fourth).
 #
 # The lock is held from the check until the new route's process is there,
 # so two waiting routes never start together. The exit status is
@@ -41,7 +43,7 @@ route_processes() {
   local pid comm args path
   ps -ww -eo pid=,comm=,args= | while read -r pid comm args; do
     case "$comm" in openroad*) ;; *) continue ;; esac
-    path=$(grep -oE -- '-log [^ ]+(6_4_0_droute|6_5_eco)\.log' <<< "$args" | head -n 1 | cut -d' ' -f2)
+    path=$(grep -oE -- '-log [^ ]+(6_4_0_droute|6_5_eco|6_5_fix)\.log' <<< "$args" | head -n 1 | cut -d' ' -f2)
     [ -n "$path" ] || continue
     case "$path" in /*) ;; *) path="/proc/$pid/cwd/$path" ;; esac
     echo "$pid $(realpath -m "$path")"
