@@ -52,7 +52,10 @@ proc eco_route {block build prefix} {
   set attempt 0
   while 1 {
     set route_log $build/${prefix}_droute_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $build/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1]} err]} break
+    # 25 passes at most: a0's ECO route ends at 0 after 4; b0's on ab-02's
+    # route stood at 2 from its fifteenth pass, and its passes 25 to 52 took
+    # two hours without moving them (the fix stage takes them on)
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $build/${prefix}_drc.rpt -droute_end_iter 25 -verbose 1]} err]} break
     set f [open $route_log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $f]]
     close $f

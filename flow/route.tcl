@@ -119,7 +119,11 @@ if {$step eq "detail"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   # DETAILED ROUTE
-  detailed_route -output_drc $build/6_4_route_drc.rpt -droute_end_iter 64 -verbose 1
+  # 25 passes at most. a0 ends at 0 after 17; b0 (run ab-02, 12 threads)
+  # stood at 11 after 25 passes and 165 minutes, and its other 39 passes
+  # took 45 minutes more to reach 2, which the ECO's edge strips and fix
+  # stage take on. The first 25 passes are those of a longer route.
+  detailed_route -output_drc $build/6_4_route_drc.rpt -droute_end_iter 25 -verbose 1
   check_antennas
 
   # The routed database is a stage of its own, so that a failure in fill

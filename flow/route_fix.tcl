@@ -131,7 +131,8 @@ proc edge_strips {block report strips_file touched} {
     # the macro, and the strip from the edge to that track's far side
     set along [expr {$edge in {east west} ? "VERTICAL" : "HORIZONTAL"}]
     if {[$above getDirection] ne $along} {
-      error "eco: [$above getName] does not run along the $edge edge of $name"
+      puts "eco: [$above getName] does not run along the $edge edge of $name: no strip, the net is routed again as it is"
+      continue
     }
     set grid [$block findTrackGrid $above]
     if {$grid eq "NULL"} {
