@@ -235,6 +235,26 @@ assertions only.
      - 2 (router: M2 spacing at bank 0's low macro)
      - 4,694 hold buffers, as b0-03
 
+   * - ab-03 both revisions, third make signoff
+     - a2e032a
+     - stopped at 1:22 in b0's detailed route (see record)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (both)
+     - not reached
+     - b0's databases to global route byte-identical to ab-02's
+
+   * - b0-04 ECO on ab-02's routed b0 database
+     - 35aa399
+     - ECO route pass 53, stopped by the landing
+     - +1.8 (flow, after repair)
+     - 0.0
+     - +5.0 (FF, flow)
+     - n/a
+     - 2 (router: V4 cut spacing, M5 short) from pass 14
+     - 84 cells added by the ECO
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -254,4 +274,5 @@ Revision b0: `b0-01 first build <b0-01-first-build.rst>`_, `b0-02 and b0-03
 bank 0's channel and the macro taps <b0-02-macro-taps.rst>`_.
 
 Both revisions: `ab-01 the first make signoff of both revisions
-<ab-01-two-revisions.rst>`_, `ab-02 the second <ab-02-two-revisions.rst>`_.
+<ab-01-two-revisions.rst>`_, `ab-02 the second <ab-02-two-revisions.rst>`_, `ab-03 (stopped) and b0-04
+b0's ECO route <b0-04-eco.rst>`_.

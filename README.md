@@ -46,8 +46,13 @@ it routes globally with 0 overflow, setup -1.4 ps at SS and hold +1.3 ps at
 FF (b0-03), and ab-01 and ab-02 repeated that. In ab-02 its detailed route
 ran at 12 threads for 3 h 36 min and ended its 64 passes with two M2
 spacing violations between one net and bank 0's low macro, at the macro's
-east edge (runs/ab-02-two-revisions.rst). Its ECO, views and sign-off are
-not made yet: ab-02 was stopped at landing before them.
+east edge (runs/ab-02-two-revisions.rst). Its ECO on that routed database
+(b0-04, commit 35aa399) removed them, but its ECO route stood at two other
+violations (a V4 cut spacing and an M5 short) from its fifteenth pass to its
+53rd, where the landing stopped it (runs/b0-04-eco.rst). b0's final
+database, views and sign-off are not made yet. From 38fb9ec both routes end
+after 25 passes, and a new stage routes again the nets of the violations
+that the ECO route leaves (30ce57c); neither has run.
 
 ## Targets and results
 
@@ -153,7 +158,13 @@ copied into the repository.
 
 ## Open items
 
-- Revision b0 is not signed off. At 863fdab its global route overflowed
+- Revision b0 is not signed off, and no run has made its final database.
+  In b0-04 its ECO route left two violations (V4 cut spacing, M5 short)
+  that 38 passes did not move; the fix stage of 30ce57c and the 25-pass
+  limit of 38fb9ec are meant for them and are not run yet. Run ab-03 was
+  stopped at 1:22 when the trial showed that b0's ECO route would not end
+  within the session (runs/b0-04-eco.rst).
+- Revision b0, earlier: At 863fdab its global route overflowed
   after repair (b0-02); with the tap margin (8fb5933) it routes globally
   with 0 overflow (b0-03, and again in ab-01 and ab-02). Its first finished
   detailed route (ab-02, 12 threads, 3 h 36 min) ended with two M2 spacing
@@ -171,8 +182,10 @@ copied into the repository.
   SIGNOFF PASS for each; none has. In ab-02 b0's route, the longer of the
   two, waited 41 minutes for a0's fourth pass, and b0's sign-off would have
   ended at about 6:10. From f12d881 b0's route goes first and a0's waits for
-  its fourth pass, which from ab-02's stage times ends the run at about
-  5 h 20 min (runs/ab-02-two-revisions.rst).
+  its fourth pass (seen in ab-03). With b0's ECO route as long as in b0-04
+  the run would not end within six hours; with the 25-pass limit of 38fb9ec
+  the estimate is 5:45 to 6:05 for b0's sign-off, at the edge of the
+  six-hour target (runs/b0-04-eco.rst).
 - The design is about 35% above the planned 50,000 cells (67,366 at
   synthesis). The flops (9,866) are the cause, and REGS_PER_PASS does not
   move size (runs/a0-01). The tree stage adds about 5,300 hold buffers
