@@ -22,7 +22,7 @@ then, by hand, for the reason below. What it showed before the stop:
 
 Why it was stopped: the edge-strip trial on ab-02's databases (the ECO of
 8af55ce) showed b0's ECO route at 92 violations after 12 passes, so the
-run's b0 would not have reached its sign-off within the session. Its ECO
+run's b0 would not have reached its sign-off within six hours. Its ECO
 route was the same computation as the trial's. The machine went to the ECO
 on ab-02's routed b0 database instead (b0-04), which gives the same answer
 two and a half hours sooner.
@@ -64,7 +64,7 @@ threads with those two files held (``-o``).
   hours, most of it in three passes with one busy worker (pass 43
   19.4 min, pass 46 17.4 min, pass 51 56.6 min), the rest of the machine
   idle. The two violations' nets are not known: the router writes its
-  report at its end, which the session's landing stopped (pass 53, 3 h
+  report at its end, and the route was stopped in pass 53, 3 h
   35 min after the start).
 
 So the edge track is no longer the cause (the M2 violations are gone from

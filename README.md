@@ -49,7 +49,7 @@ spacing violations between one net and bank 0's low macro, at the macro's
 east edge (runs/ab-02-two-revisions.rst). Its ECO on that routed database
 (b0-04, commit 35aa399) removed them, but its ECO route stood at two other
 violations (a V4 cut spacing and an M5 short) from its fifteenth pass to its
-53rd, where the landing stopped it (runs/b0-04-eco.rst). b0's final
+53rd, where it was stopped (runs/b0-04-eco.rst). b0's final
 database, views and sign-off are not made yet. From 38fb9ec both routes end
 after 25 passes, and a new stage routes again the nets of the violations
 that the ECO route leaves (30ce57c); neither has run.
@@ -163,7 +163,7 @@ copied into the repository.
   that 38 passes did not move; the fix stage of 30ce57c and the 25-pass
   limit of 38fb9ec are meant for them and are not run yet. Run ab-03 was
   stopped at 1:22 when the trial showed that b0's ECO route would not end
-  within the session (runs/b0-04-eco.rst).
+  within six hours (runs/b0-04-eco.rst).
 - Revision b0, earlier: At 863fdab its global route overflowed
   after repair (b0-02); with the tap margin (8fb5933) it routes globally
   with 0 overflow (b0-03, and again in ab-01 and ab-02). Its first finished
