@@ -9,7 +9,9 @@
 # (runs/a0-13-signoff.rst). Two routes both in their first passes would not
 # fit in the machine's 47 GB; one in its first passes beside one past them
 # does. A route counts as heavy from its start until its log shows the start
-# of the fourth pass ("Start 3rd optimization iteration"); the ECO route and
+# of the fourth pass ("Start 3rd optimization iteration", or "Start 3rd
+# guides tiles iteration" where the router starts its tile passes early, as
+# the fix of the ECO route's last violations does); the ECO route and
 # the fix of its last violations are detailed routes too and are judged the
 # same way (a second round of the fix counts as past its first passes once
 # the first round has logged its fourth).
@@ -31,6 +33,8 @@ lock="$1"
 log="$2"
 shift 2
 poll="${ROUTE_GATE_POLL:-30}"
+# The log line that starts a route's fourth pass, whatever the pass's kind
+fourth_pass='Start 3rd [a-z ]+iteration'
 own=$(realpath -m "$log")
 # Routes whose log lies under this folder count (the whole machine unless
 # set; the case in tests/cases sets its own folder)
@@ -58,7 +62,7 @@ heavy_routes() {
     if [ "$scope" != / ]; then
       case "$path" in "$scope"/*) ;; *) continue ;; esac
     fi
-    if ! grep -q 'Start 3rd optimization iteration' "$path" 2>/dev/null; then
+    if ! grep -qE "$fourth_pass" "$path" 2>/dev/null; then
       echo "$path"
     fi
   done | sort -u
@@ -69,14 +73,14 @@ after_end="${ROUTE_GATE_AFTER_END:-}"
 if [ -n "$after" ]; then
   [ -n "$after_end" ] || { echo "route_gate: ROUTE_GATE_AFTER needs ROUTE_GATE_AFTER_END"; exit 2; }
   held=0
-  while ! grep -q 'Start 3rd optimization iteration' "$after" 2>/dev/null && [ ! -e "$after_end" ]; do
+  while ! grep -qE "$fourth_pass" "$after" 2>/dev/null && [ ! -e "$after_end" ]; do
     if [ $held -eq 0 ]; then
       echo "route_gate: $log waits for $after to start its fourth pass"
     fi
     held=$((held + poll))
     sleep "$poll"
   done
-  if [ -e "$after_end" ] && ! grep -q 'Start 3rd optimization iteration' "$after" 2>/dev/null; then
+  if [ -e "$after_end" ] && ! grep -qE "$fourth_pass" "$after" 2>/dev/null; then
     echo "route_gate: $log goes on after about $held s: $after_end is there"
   else
     echo "route_gate: $log goes on after about $held s: $after is in its fourth pass"

@@ -21,15 +21,17 @@ log=""
 while [ $# -gt 0 ]; do [ "$1" = "-log" ] && log="$2"; shift; done
 echo "[INFO DRT-0195] Start 0th optimization iteration." > "$log"
 sleep 6
-echo "[INFO DRT-0195] Start 3rd optimization iteration." >> "$log"
-sleep 3
+echo "${CASE_FOURTH:-[INFO DRT-0195] Start 3rd optimization iteration.}" >> "$log"
+sleep 5
 EOF
 chmod +x "$work/openroad-case"
 
 cd "$work"
 export ROUTE_GATE_SCOPE="$work"
 start=$(date +%s)
-ROUTE_GATE_POLL=1 "$gate" route.lock a0/6_4_0_droute.log ./openroad-case -log a0/6_4_0_droute.log > a0.out 2>&1 &
+# The first route's fourth pass is a tile pass, as in the fix of the ECO
+# route's last violations.
+CASE_FOURTH="[INFO DRT-0195] Start 3rd guides tiles iteration." ROUTE_GATE_POLL=1 "$gate" route.lock a0/6_4_0_droute.log ./openroad-case -log a0/6_4_0_droute.log > a0.out 2>&1 &
 first=$!
 sleep 1
 ROUTE_GATE_POLL=1 "$gate" route.lock b0/6_4_0_droute.log ./openroad-case -log b0/6_4_0_droute.log > b0.out 2>&1 &
@@ -52,6 +54,10 @@ if [ $first_status -ne 0 ] || [ $second_status -ne 0 ]; then
 fi
 if [ "$second_start" -lt 6 ]; then
   echo "route_gate case: the second route started after $second_start s, before the first one's fourth pass (6 s)"
+  failed=1
+fi
+if [ "$second_start" -ge 10 ]; then
+  echo "route_gate case: the second route started after $second_start s, at the first one's end (11 s), not at its fourth pass (6 s)"
   failed=1
 fi
 if ! grep -q "waits for" b0.out; then
