@@ -242,8 +242,15 @@ if {$step eq "route"} {
 # and an M5 short) from its fifteenth pass to its last. This step reads the
 # ECO route's report; if it lists violations, the wires of every signal net
 # that a violation names go, and the router runs again on the database,
-# where those nets are the only unrouted ones (their guides stay). A second
-# round does the same with what the first left. An empty report changes
+# where those nets are the only unrouted ones (their guides stay). Where a
+# violation lies between a net's wire and a supply shape, the tracks that
+# pass supply shapes too close there are blocked for the stage's routes
+# (rail_strips, flow/route_fix.tcl): b0
+# in run ab-04 ended its ECO route with three M3 spacings to VDD via stacks,
+# and routing the nets again alone put them back on the same track; routing
+# again every net whose guides pass the violations' cells (96 nets) as well
+# stood at 217 violations after ten passes. A second round does the same
+# with what the first left. An empty report changes
 # nothing (a0). Violations that no round removes stay in the database and
 # are printed, for the sign-off to judge.
 if {$step eq "fix"} {
@@ -252,6 +259,7 @@ if {$step eq "fix"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set report $build/6_5_eco_drc.rpt
   set round 0
+  set strips {}
   while 1 {
     set left [llength [route_violations $report]]
     puts "eco fix: $left violations in $report"
@@ -269,6 +277,9 @@ if {$step eq "fix"} {
       puts "eco fix: no signal net named in the violations left"
       break
     }
+    # The tracks that pass supply shapes too close, near a violation with
+    # a supply net, are blocked
+    lappend strips {*}[rail_strips $block $report]
     foreach name $nets {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
@@ -279,6 +290,11 @@ if {$step eq "fix"} {
     eco_route $block $build 6_5_fix_$round
     set report $build/6_5_fix_${round}_drc.rpt
   }
+  # The strips of every round stay until the last route has ended
+  foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+  }
+  puts "eco fix: [llength $strips] strips removed after the last route"
   if {$round > 0} {
     route_census fixed
     check_antennas

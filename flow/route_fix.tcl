@@ -195,3 +195,118 @@ proc violation_nets {block report} {
   }
   return $names
 }
+
+# A violation between a signal net's wire and a supply shape on the same
+# routing layer: in run ab-04 the ECO route left three M3 spacings of 3 nm
+# between a net and the M3 pads of VDD via stacks under an M5 strap
+# (x = 75.06 and 177.66 um), on the first M3 track outside the pads, and
+# routing the nets again put them back on that track, round after round.
+# Blocking that one track moved one net to a clean track and the other to
+# the track beside the VSS pads of the next strap, 15 nm from them. So every
+# track of the layer that passes a supply shape closer than the layer's
+# minimum spacing, within 0.6 um across and 0.5 um along the violations, is
+# blocked there, as wide as the track's wire: such a track is usable only
+# between the pads, and the strip keeps one minimum spacing from the wires
+# on the tracks to either side (a strip from the pads' edge came 15 nm from
+# the wires that run between the pads on the track under their edge, and
+# the route stood at 30 violations after four passes). Wires of other nets
+# that then touch a strip are the route's to move. Returns the strips as
+# obstructions, for the caller to remove after the last route.
+proc rail_strips {block report} {
+  set dbu [$block getDefUnits]
+  set reach [expr {round(0.5 * $dbu)}]
+  set across [expr {round(0.6 * $dbu)}]
+  set tech [[ord::get_db] getTech]
+  # Windows around the violations between one signal net and one supply net
+  set windows {}
+  foreach violation [route_violations $report] {
+    lassign $violation type sources layer_name x1 y1 x2 y2
+    set supply 0
+    set signal 0
+    foreach source [split [string trim $sources] " "] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name from the route's violation report"
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        incr supply
+      } else {
+        incr signal
+      }
+    }
+    if {$supply != 1 || $signal != 1} continue
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+      error "eco: no routing layer $layer_name from the route's violation report"
+    }
+    lassign [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]] vx1 vy1 vx2 vy2
+    if {[$layer getDirection] eq "VERTICAL"} {
+      lappend windows [list $layer_name [expr {$vx1 - $across}] [expr {$vx2 + $across}] [expr {$vy1 - $reach}] [expr {$vy2 + $reach}]]
+    } else {
+      lappend windows [list $layer_name [expr {$vy1 - $across}] [expr {$vy2 + $across}] [expr {$vx1 - $reach}] [expr {$vx2 + $reach}]]
+    }
+  }
+  # Tracks that pass a supply shape inside a window closer than the minimum
+  # spacing, each with the span along it to block
+  set blocked [dict create]
+  foreach window $windows {
+    lassign $window layer_name c1 c2 a1 a2
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      error "eco: no track grid on $layer_name"
+    }
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set half [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+    set found 0
+    foreach supply [list [$block findNet VDD] [$block findNet VSS]] {
+      if {$supply eq "NULL"} {
+        error "eco: no supply net VDD or VSS"
+      }
+      foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+          if {$vertical} {
+            set lo [$box xMin]; set hi [$box xMax]; set b1 [$box yMin]; set b2 [$box yMax]
+          } else {
+            set lo [$box yMin]; set hi [$box yMax]; set b1 [$box xMin]; set b2 [$box xMax]
+          }
+          if {$hi < $c1 || $lo > $c2 || $b2 < $a1 || $b1 > $a2} continue
+          incr found
+          foreach t $tracks {
+            if {$t < $lo - $spacing - 2 * $half || $t > $hi + $spacing + 2 * $half} continue
+            set gap [expr {max($lo - ($t + $half), ($t - $half) - $hi)}]
+            if {$gap > 0 && $gap < $spacing} {
+              set key [list $layer_name $t]
+              if {[dict exists $blocked $key]} {
+                lassign [dict get $blocked $key] s1 s2
+                dict set blocked $key [list [expr {min($s1, $a1)}] [expr {max($s2, $a2)}]]
+              } else {
+                dict set blocked $key [list $a1 $a2]
+              }
+            }
+          }
+        }
+      }
+    }
+    puts "eco: $found supply shapes on $layer_name near the violation at [format {%.3f %.3f} [expr {double($c1 + $across) / $dbu}] [expr {double($a1 + $reach) / $dbu}]]"
+  }
+  set strips {}
+  dict for {key span} $blocked {
+    lassign $key layer_name t
+    lassign $span a1 a2
+    set layer [$tech findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set rect [list [expr {$t - $half}] $a1 [expr {$t + $half}] $a2]
+    } else {
+      set rect [list $a1 [expr {$t - $half}] $a2 [expr {$t + $half}]]
+    }
+    lappend strips [odb::dbObstruction_create $block $layer {*}$rect]
+    puts "eco: $layer_name track beside supply shapes blocked, [format {(%.3f, %.3f) - (%.3f, %.3f)} {*}[lmap v $rect {expr {double($v) / $dbu}}]]"
+  }
+  return $strips
+}
