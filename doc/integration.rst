@@ -113,7 +113,10 @@ The two sources time the tree separately (sign-off with its own extraction,
 the clock check with the flow's), so their figures differ by a few ps. The
 port budgets below count from the sign-off's mean arrival at the registers,
 so a core-side register clocked at that arrival sees exactly the budget.
-b0's tree is built again for its own registers and has its own figures. ``pclk``
+b0's tree is built again for its own registers and has its own figures: on
+its final database (run b0-05) the clock check reads 261.4 to 326.4 ps from
+the earliest to the latest of its 9,827 ``clk`` sinks at SS, macros
+included, and 65.0 ps of skew. ``pclk``
 has a small tree of its own. The two clocks are asynchronous.
 
 Power
@@ -219,14 +222,15 @@ Open items
 ----------
 
 - Revision a0 is signed off at commit 863fdab (run a0-13, SIGNOFF PASS),
-  and again at 34fc657 and cc58c29 with the same layout (runs ab-01 and
-  ab-02).
-  Its views here were written from that run's final database.
-- Revision b0 is not signed off. It has passed its function checks and
-  routes globally in a0's floorplan with 0 overflow (runs/b0-02-macro-taps.rst,
-  and again in the two-revision runs ab-01 and ab-02). Its one finished
-  detailed route (ab-02) left two M2 spacing violations at the east edge of
-  bank 0's low macro; its views and sign-off are not made yet, so b0's clock
-  figures and timing models are not available.
+  and again at 34fc657, cc58c29 and 36eafbc with the same layout (runs
+  ab-01, ab-02 and ab-04). Its views here were written from that run's
+  final database.
+- Revision b0 is signed off at commit 6964b59 (run b0-05, SIGNOFF PASS),
+  built from the fix stage on, on the ECO-route database of run ab-04
+  (36eafbc); in ab-04 itself it failed only the routing check, on three M3
+  spacings that the fix stage of 6964b59 removes
+  (runs/ab-04-two-revisions.rst). No single ``make signoff`` has yet signed
+  off both revisions, so release 1.0 is not declared. b0's setup margin at
+  SS is +0.8 ps in sign-off.
 - The SRAM macros are the kit's abstract models with a typical view only, so
   every figure that rests on their timing or power is an estimate.

@@ -255,6 +255,36 @@ assertions only.
      - 2 (router: V4 cut spacing, M5 short) from pass 14
      - 84 cells added by the ECO
 
+   * - ab-04 a0, fourth make signoff of both revisions
+     - 36eafbc
+     - GDS; whole signoff run: SIGNOFF PASS
+     - +20.5 (signoff)
+     - 0.0
+     - +4.5 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 75,126 cells, layout as a0-13
+
+   * - ab-04 b0, same run
+     - 36eafbc
+     - GDS; whole signoff run: SIGNOFF FAIL (routing only)
+     - +0.8 (signoff)
+     - 0.0
+     - +3.0 (FF, signoff)
+     - 0
+     - 3 (router and signoff: M3 spacing to VDD via-stack pads)
+     - 76,317 cells
+
+   * - b0-05 b0 from the fix stage on, on ab-04's ECO-route database
+     - 6964b59
+     - GDS; whole signoff run: SIGNOFF PASS
+     - +0.8 (signoff)
+     - 0.0
+     - +3.0 (FF, signoff)
+     - 0
+     - 0 (router, signoff)
+     - 76,317 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -275,4 +305,6 @@ bank 0's channel and the macro taps <b0-02-macro-taps.rst>`_.
 
 Both revisions: `ab-01 the first make signoff of both revisions
 <ab-01-two-revisions.rst>`_, `ab-02 the second <ab-02-two-revisions.rst>`_, `ab-03 (stopped) and b0-04
-b0's ECO route <b0-04-eco.rst>`_.
+b0's ECO route <b0-04-eco.rst>`_, `ab-04 the fourth, and b0-05 b0's fix stage,
+SIGNOFF PASS for each revision <ab-04-two-revisions.rst>`_, and `the table of
+both revisions' figures <revisions.rst>`_.

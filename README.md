@@ -16,7 +16,7 @@ Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657 and cc58c29 with the same layout); revision b0 is not.**
+**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared.**
 Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
 build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
@@ -37,22 +37,34 @@ applicable: frozen, antenna, levels, faults, record`, with `rebuilt` passed,
 and the own checks passed. Run ab-02 (commit cc58c29) did the same again:
 the same layout and the same verdict (runs/ab-02-two-revisions.rst).
 
+Run ab-04 (commit 36eafbc), the fourth `make signoff` of both revisions,
+on a new machine of the same kind, ended in 3 h 26 min: a0's routes took
+the same passes as before, every figure that sign-off records came out
+unchanged, and it gave `SIGNOFF PASS vlsu-a0: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`, with the own checks passed.
+
 Revision b0 (quadword elements) is specified, reviewed (DR-27 to DR-33),
 written as patches in `eco/b0`, and passes its function checks in CI. It fits
-a0's outline at 45.7% base utilization. At 863fdab its global route overflowed
-by 40 after repair at bank 0's macro edges, where a late macro clock drew
-hold buffers (run b0-02); with the tree step's tap margin (8fb5933, b0 only)
-it routes globally with 0 overflow, setup -1.4 ps at SS and hold +1.3 ps at
-FF (b0-03), and ab-01 and ab-02 repeated that. In ab-02 its detailed route
-ran at 12 threads for 3 h 36 min and ended its 64 passes with two M2
-spacing violations between one net and bank 0's low macro, at the macro's
-east edge (runs/ab-02-two-revisions.rst). Its ECO on that routed database
-(b0-04, commit 35aa399) removed them, but its ECO route stood at two other
-violations (a V4 cut spacing and an M5 short) from its fifteenth pass to its
-53rd, where it was stopped (runs/b0-04-eco.rst). b0's final
-database, views and sign-off are not made yet. From 38fb9ec both routes end
-after 25 passes, and a new stage routes again the nets of the violations
-that the ECO route leaves (30ce57c); neither has run.
+a0's outline at 45.7% base utilization, routes globally with 0 overflow with
+the tree step's tap margin (8fb5933, b0 only), and is built on a0's frozen
+floorplan. In ab-04 its detailed route (25 passes, 72 min) ended at 11
+violations, its ECO route at 3, and the fix stage of 30ce57c left the same
+3: M3 spacings of 3 nm between two nets and the M3 pads of VDD via stacks
+under M5 straps, in a column east of bank 0 where half of the M3 tracks
+pass such pads. b0's `signoff run` in ab-04 passed every check but
+`routing`. From 6964b59 the fix stage blocks, for its routes, every track
+that passes a supply shape closer than the minimum spacing near such a
+violation; built from that stage on, on ab-04's ECO-route database (run
+b0-05), b0's fix route ended at 0 violations after 17 passes and gave
+`SIGNOFF PASS vlsu-b0: 30 passed; not applicable: antenna, levels, faults,
+record`, with the own checks and the floorplan comparison with a0 passed
+(runs/ab-04-two-revisions.rst). Both revisions' figures are in one table,
+runs/revisions.rst.
+
+<img src="runs/b0_05_route.png" width="480" alt="routed layout of revision b0">
+
+Routed layout of revision b0, run b0-05 (commit 6964b59), drawn as a0's
+above.
 
 ## Targets and results
 
@@ -81,16 +93,22 @@ extraction and 5% derates, unless noted.
 | coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-13 |
 | protocol models | no error or deadlock | both pass at two slots and two ports; the pipeline model's first run found DR-21 | `make model` |
 
-Revision b0, runs b0-01 (commit 89b6b38) and b0-03 (commit 8fb5933), to
-global route only:
+Revision b0, run b0-05 (commit 6964b59, on run ab-04's ECO-route
+database), judged by `signoff` as a0, unless noted:
 
 | target | limit | measured | where |
 |---|---|---|---|
+| clock, slow corner | 1176 ps (850 MHz) | setup WNS +0.8 ps at SS (func); +167.3 ps at TT, +249.8 ps at FF | signoff `slack`, b0-05 |
+| hold, every corner | 0 ps | +3.0 ps at FF | signoff `slack`, b0-05 |
 | quadword loads and replicates | as a0 | 1.0 cycle per single-register op or replicate, 2.0 per four-register 16-byte load, 6 cycles return to write | bench `quad_workload` |
+| size | about 50,000 cells | 69,294 at synthesis, 76,317 placed | signoff `size`, b0-05 |
 | base utilization | about 48%, at most 48% | 45.7% (8,285 um2, +2.7% over a0) | `check_floorplan.tcl`, b0-01 |
-| pins, outline, macros | a0's | copied from a0's database; the floorplan check passes | `floorplan_frozen.tcl`, b0-01 |
+| pins, outline, macros | a0's | copied from a0's database; `frozen` passes; the floorplan comparison of both final databases is empty | signoff `frozen`, `make compare-floorplan`, b0-05 |
+| SLVT share | at most 25% of cells | 1.77% | `check_cells.tcl`, b0-05 |
+| clock insertion, skew | 350 ps, 80 ps | 326.4 ps; skew 65.0 ps | `check_clock.tcl`, b0-05 |
+| routing | no overflow, no violations | global route overflow 0; fix route 0 violations; signoff `routing` and `drc` pass | b0-05 |
+| power | none set | 113.3 mW | signoff `power`, b0-05 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, b0 |
-| routing | no overflow | global route 0 after repair; setup -1.4 ps at SS, hold +1.3 ps at FF (flow's estimate) | b0-03 |
 
 ## Building and testing
 
@@ -158,34 +176,17 @@ copied into the repository.
 
 ## Open items
 
-- Revision b0 is not signed off, and no run has made its final database.
-  In b0-04 its ECO route left two violations (V4 cut spacing, M5 short)
-  that 38 passes did not move; the fix stage of 30ce57c and the 25-pass
-  limit of 38fb9ec are meant for them and are not run yet. Run ab-03 was
-  stopped at 1:22 when the trial showed that b0's ECO route would not end
-  within six hours (runs/b0-04-eco.rst).
-- Revision b0, earlier: At 863fdab its global route overflowed
-  after repair (b0-02); with the tap margin (8fb5933) it routes globally
-  with 0 overflow (b0-03, and again in ab-01 and ab-02). Its first finished
-  detailed route (ab-02, 12 threads, 3 h 36 min) ended with two M2 spacing
-  violations: net `bank_write_data[657]` ends 13 nm from the east edge of
-  `u_linebuf.u_bank0_lo.u_macro` (x = 70.29 um) at y = 109.39 and
-  116.51 um, and the router's last 13 passes did not move them. From
-  8af55ce the ECO blocks M2 and M3 in a 0.05 um strip along the macro's
-  edge there and routes the net again (a0 is unchanged: its route leaves no
-  violation). Its trial on ab-02's databases was stopped by the landing
-  in the fourth pass of the ECO route, so it is not known to work. b0's ECO, views and
-  sign-off are open, and so is the compare-floorplan record, which needs
-  b0's final database. After the ECO repair b0's setup margin was +1.8 ps at
-  SS on the flow's parasitics.
-- Release 1.0 needs one `make signoff` that builds both revisions and gives
-  SIGNOFF PASS for each; none has. In ab-02 b0's route, the longer of the
-  two, waited 41 minutes for a0's fourth pass, and b0's sign-off would have
-  ended at about 6:10. From f12d881 b0's route goes first and a0's waits for
-  its fourth pass (seen in ab-03). With b0's ECO route as long as in b0-04
-  the run would not end within six hours; with the 25-pass limit of 38fb9ec
-  the estimate is 5:45 to 6:05 for b0's sign-off, at the edge of the
-  six-hour target (runs/b0-04-eco.rst).
+- Release 1.0 needs one `make signoff` from a clean checkout that gives
+  SIGNOFF PASS for both revisions; none has. Run ab-04 (36eafbc) signed off
+  a0 and failed b0 on `routing` alone; b0 is signed off at 6964b59 only
+  from the fix stage on, on ab-04's ECO-route database (run b0-05). A clean
+  run at 6964b59 is expected to take about 3 h 10 min on this machine and
+  has not run (runs/ab-04-two-revisions.rst).
+- b0's setup margin is +0.8 ps at SS in sign-off (a0: +20.5 ps).
+- The fix stage's strips answer violations between a net and a supply
+  shape; a route that leaves violations of another kind (ab-02's b0: a V4
+  cut spacing and an M5 short) gets only its nets routed again, which did
+  not move ab-04's (runs/b0-04-eco.rst, runs/ab-04-two-revisions.rst).
 - The design is about 35% above the planned 50,000 cells (67,366 at
   synthesis). The flops (9,866) are the cause, and REGS_PER_PASS does not
   move size (runs/a0-01). The tree stage adds about 5,300 hold buffers
