@@ -1,12 +1,17 @@
 MODEL_BUILD ?= build/model
 
-.PHONY: model test-model
+.PHONY: model model-all-shapes test-model
 
 # Both models run to the end of their state space. An error, a deadlock, a
 # run past five minutes or an unreadable result fails the target.
 model:
 	model/murphi/run.sh model/murphi/l1d_messages.m $(MODEL_BUILD)
 	model/murphi/run.sh model/murphi/pipeline.m $(MODEL_BUILD)
+
+# The pipeline model with every op shape (ALL_SHAPES), which runs far past
+# the five minutes of `model`: four hours at most, two threads.
+model-all-shapes:
+	MODEL_LIMIT=14400 MODEL_THREADS=2 model/murphi/run.sh model/murphi/pipeline.m $(MODEL_BUILD)/all-shapes ALL_SHAPES=true
 
 # Broken variants that the models must reject
 test-model:

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Usage: model/murphi/run.sh MODEL.m BUILD_FOLDER [CONSTANT=VALUE ...]
+# MODEL_LIMIT (seconds, default 300) and MODEL_THREADS (default 3) set the
+# time limit and the checker's threads.
 # Exit 0: no error and no deadlock. Exit 1: the model found an error or a
 # deadlock. Exit 2: the run could not be made or read.
 set -uo pipefail
@@ -8,7 +10,13 @@ model="$1"
 build="$2"
 shift 2
 name="$(basename "$model" .m)"
-limit=300
+limit="${MODEL_LIMIT:-300}"
+threads="${MODEL_THREADS:-3}"
+case "$limit$threads" in
+  *[!0-9]*|"")
+    echo "model $name: FAIL, MODEL_LIMIT and MODEL_THREADS must be whole numbers"
+    exit 2 ;;
+esac
 
 # TOOLS
 
@@ -37,9 +45,9 @@ for setting in "$@"; do
 done
 
 # GENERATE, COMPILE, RUN
-# Three threads at most; the deadlock check stays on.
+# MODEL_THREADS threads; the deadlock check stays on.
 
-if ! rumur --quiet --threads 3 --deadlock-detection stuttering --output "$build/$name.c" "$source_file"; then
+if ! rumur --quiet --threads "$threads" --deadlock-detection stuttering --output "$build/$name.c" "$source_file"; then
   echo "model $name: FAIL, rumur did not accept the model"
   exit 2
 fi
