@@ -204,7 +204,7 @@ the window. The message model has no cycles, line buffer or window.
 The pipeline model also leaves out the pacing rule, the rotate and crossbar
 passes, the result buffers and the VRF write ports. The op leaving the window
 stands for its register writes, and the result-buffer part of the backlog stop
-is not there. To stay within five minutes it runs with:
+is not there. In ``make model``, to stay within five minutes, it runs with:
 
 - ``INPUT_GAPS`` false: dispatch offers an op whenever ``disp_ready`` is high,
   and the crossbar always takes the head op;
@@ -215,7 +215,33 @@ is not there. To stay within five minutes it runs with:
   first-fault shapes are not run.
 
 With every shape the run reached the five-minute limit after 2.84 million
-states, with 463,015 still queued and no error up to then. It is not a pass.
+states, with 463,015 still queued and no error up to then, which is not a
+pass. ``make model-full`` runs the model without either reduction
+(``ALL_SHAPES`` and ``INPUT_GAPS`` true) to its end, at two threads and four
+hours at most. Both runs below used ``model/murphi/run.sh`` of commit
+6d84fed, with two threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - setting
+     - states
+     - rules fired
+     - result
+   * - every shape, no gaps
+     - 7,698,765
+     - 40,529,889
+     - no error, no deadlock, 1,582 s
+   * - every shape, gaps (``make model-full``)
+     - 7,727,072
+     - 41,316,176
+     - no error, no deadlock, 1,566 s
+
+A state takes 86 bytes, so the full run holds under 1 GB. With
+``INPUT_GAPS`` true, dispatch and the crossbar may also pause where the
+reduced model makes them act, so its runs include every run of the
+reduced model. The full run is outside ``make model`` and CI for its time.
 
 Broken variants
 ---------------

@@ -91,7 +91,7 @@ extraction and 5% derates, unless noted.
 | power | none set | 113.1 mW, workload test at TT (77.6 mW in the macros) | signoff `power`, a0-13 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, a0-13 |
 | coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-13 |
-| protocol models | no error or deadlock | both pass at two slots and two ports; the pipeline model's first run found DR-21 | `make model` |
+| protocol models | no error or deadlock | both pass at two slots and two ports, the pipeline model also without its reductions; the pipeline model's first run found DR-21 | `make model`, `make model-full` |
 
 Revision b0, run b0-05 (commit 6964b59, on run ab-04's ECO-route
 database), judged by `signoff` as a0, unless noted:
@@ -135,6 +135,7 @@ own checks, and ends with a line of passed and failed steps.
 | `make test-revision-table` | the table of both revisions' figures (`make revision-table RUN=.. COMMIT=..`, after `make signoff`) is written from stand-in inputs and stops when a figure is lost |
 | `make test-slots-overflow` | the intake's slot count check: quiet from random power-up, fires on two bad inputs |
 | `make model`, `make test-model` | the two Murphi protocol models (doc/models.rst), and broken variants that they must reject; outside CI |
+| `make model-full` | the pipeline model with every op shape and input pauses, four hours at most; outside CI |
 | `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side; a detailed or ECO route starts only while no other is in its first three passes, and b0's detailed route goes before a0's), the hand-off views of each, then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
 
 `REV=b0` builds revision b0: make applies the patches of `eco/b0` to a copy
@@ -194,8 +195,10 @@ copied into the repository.
   (runs/a0-11-clock-skew.rst, runs/a0-13-signoff.rst).
 - Global route still estimates the slowest routed wires short, by 6 to 36 ps
   on placement buffers with 25 or 26 loads spread far (runs/a0-11-select-net.rst).
-- The pipeline model with every op shape runs past five minutes and is not
-  part of `make model` (doc/models.rst).
+- The pipeline model without its reductions (`make model-full`: every op
+  shape, dispatch and crossbar pauses) passes in 26 minutes at two threads
+  (7,727,072 states, commit 6d84fed's run script) and is outside `make
+  model` and CI for its time (doc/models.rst).
 - In a0's bench an unexpected VRF write with no load in flight makes the
   run spin until the tool's time-out, which fails it without a BENCH FAIL
   line. b0's bench ends the run there; a0's bench is frozen.
