@@ -243,6 +243,11 @@ A state takes 86 bytes, so the full run holds under 1 GB. With
 reduced model makes them act, so its runs include every run of the
 reduced model. The full run is outside ``make model`` and CI for its time.
 
+``make model-full`` itself, at commit 82a10c2 on a new machine of the same
+kind, beside a ``make signoff`` (its routes at 12 threads), gave
+``model pipeline: PASS, 7727072 states, 41316176 rules fired in 2164s``:
+the same states and rules as the run above, in 36 minutes.
+
 Broken variants
 ---------------
 

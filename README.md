@@ -196,8 +196,8 @@ copied into the repository.
 - Global route still estimates the slowest routed wires short, by 6 to 36 ps
   on placement buffers with 25 or 26 loads spread far (runs/a0-11-select-net.rst).
 - The pipeline model without its reductions (`make model-full`: every op
-  shape, dispatch and crossbar pauses) passes in 26 minutes at two threads
-  (7,727,072 states, commit 6d84fed's run script) and is outside `make
+  shape, dispatch and crossbar pauses) passes in 26 to 36 minutes at two
+  threads (7,727,072 states; the target itself at 82a10c2) and is outside `make
   model` and CI for its time (doc/models.rst).
 - In a0's bench an unexpected VRF write with no load in flight makes the
   run spin until the tool's time-out, which fails it without a BENCH FAIL
