@@ -285,6 +285,26 @@ assertions only.
      - 0 (router, signoff)
      - 76,317 cells
 
+   * - ab-05 a0, fifth make signoff of both revisions, on a slower machine
+     - 82a10c2
+     - GDS; whole signoff run: SIGNOFF FAIL (rtl only; 28 passed)
+     - +19.6 (flow's final report)
+     - 0.0
+     - +4.5 (FF, flow's final report)
+     - 0
+     - 0 (router)
+     - layout as a0-13 (same route passes)
+
+   * - ab-05 b0, same run, stopped in its fix stage
+     - 82a10c2
+     - fix stage (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 11 after detailed route, 3 in the ECO route, as ab-04
+     - as ab-04
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -306,5 +326,7 @@ bank 0's channel and the macro taps <b0-02-macro-taps.rst>`_.
 Both revisions: `ab-01 the first make signoff of both revisions
 <ab-01-two-revisions.rst>`_, `ab-02 the second <ab-02-two-revisions.rst>`_, `ab-03 (stopped) and b0-04
 b0's ECO route <b0-04-eco.rst>`_, `ab-04 the fourth, and b0-05 b0's fix stage,
-SIGNOFF PASS for each revision <ab-04-two-revisions.rst>`_, and `the table of
+SIGNOFF PASS for each revision <ab-04-two-revisions.rst>`_, `ab-05 the fifth,
+a0's rtl check failed, stopped in b0's fix stage <ab-05-two-revisions.rst>`_,
+and `the table of
 both revisions' figures <revisions.rst>`_.

@@ -16,7 +16,7 @@ Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared.**
+**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared. In run ab-05 (82a10c2) a0's layout rebuilt with the same figures but failed sign-off's `rtl` check, for a cause not yet known (open items).**
 Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
 build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
@@ -180,9 +180,28 @@ copied into the repository.
 - Release 1.0 needs one `make signoff` from a clean checkout that gives
   SIGNOFF PASS for both revisions; none has. Run ab-04 (36eafbc) signed off
   a0 and failed b0 on `routing` alone; b0 is signed off at 6964b59 only
-  from the fix stage on, on ab-04's ECO-route database (run b0-05). A clean
-  run at 6964b59 is expected to take about 3 h 10 min on this machine and
-  has not run (runs/ab-04-two-revisions.rst).
+  from the fix stage on, on ab-04's ECO-route database (run b0-05). Run
+  ab-05 (82a10c2, whose flow and design are 6964b59's) ran on a machine of this kind
+  whose stages took 2.2 to 2.5 times as long as ab-04's. It rebuilt a0's
+  routes pass for pass, but a0's `signoff run` failed `rtl` (below); it
+  rebuilt b0's detailed route to ab-04's 11 violations and was stopped in
+  b0's fix stage, before b0's sign-off
+  (runs/ab-05-two-revisions.rst).
+  Such a run is expected to end at about 3 h 10 min on a machine as fast
+  as ab-04's and at about 7 h on one like ab-05's, over the about
+  six hours that the run is given.
+- On the slower machine about 70 minutes of b0's detailed route are
+  passes that run on one worker at a time, while its violations fall from
+  297 to 84; the eleven it leaves lie in the line buffer's two channels at
+  the macros' mid-height. The region of those workers is not yet known,
+  and no change to it has been tried (runs/ab-05-two-revisions.rst).
+- In ab-05 a0's `rtl` check failed on a layout whose synthesis and routes
+  repeated those of ab-01, ab-02 and ab-04, where it passed: two registers
+  of the RTL, `u_issue.register_count[0]` and `u_issue.line_address[0]`,
+  found no partner in the netlist (synthesis removed or merged both), and
+  251 register bits of the two L1D request ports did not match, with six
+  undecided. Its cause is not known and the check has not been run again
+  (runs/ab-05-two-revisions.rst).
 - b0's setup margin is +0.8 ps at SS in sign-off (a0: +20.5 ps).
 - The fix stage's strips answer violations between a net and a supply
   shape; a route that leaves violations of another kind (ab-02's b0: a V4
