@@ -232,7 +232,7 @@ Open items
   (runs/ab-04-two-revisions.rst). No single ``make signoff`` has yet signed
   off both revisions, so release 1.0 is not declared: run ab-05 (82a10c2)
   rebuilt a0's layout pass for pass, which then failed sign-off's ``rtl``
-  check (cause not known), and b0 to ab-04's detailed route, and was
+  check inside the run and passed it alone on the same database, and b0 to ab-04's detailed route, and was
   stopped in b0's fix stage on a machine that runs the flow at about 2.5 times ab-04's
   times (runs/ab-05-two-revisions.rst). b0's setup margin at SS is +0.8 ps
   in sign-off.

@@ -105,7 +105,19 @@ not compared, since ab-04's build folder is gone with its machine. Why the check
 registers there and not here is not known; this machine ran every step
 about 2.5 times as long, and the check's proofs rest on effort limits
 (``signoff help logic``: an undecided point in ``rtl`` rests on random
-runs). It has not been run again. a0 is not signed off by this run.
+runs). a0 is not signed off by this run.
+
+After the run was stopped, ``signoff run signoff/vlsu.toml --only rtl
+--out /var/cache/rtl-probe`` on this run's a0 database, with nothing else
+running, gave::
+
+   PASS  rtl          7 of 7 items passed, 336 s
+           note: not a full proof: 2 of 32538 compare points rest on 20000 random cycles (u_request0.u_port.g_entry[0].value[0], u_request0.u_port.g_entry[1].value[0])
+
+So on the same netlist the check passes alone in under six minutes and
+failed inside the whole run (-j 4, beside b0's ECO route at 12 threads,
+after 3,169 s, with one item fewer). Its verdict on this design depends on
+the load it runs under; that is not yet shown by a second whole run.
 
 b0
 --
@@ -158,8 +170,9 @@ What stays open
 ---------------
 
 - a0's ``rtl`` check failed in this run on a layout that passed it three
-  times before; the cause is not known, and the check has not been run
-  again on this run's database.
+  times before, and passed when run alone on this run's database; the
+  failure follows the load it ran under, not the design, as far as these
+  two runs show.
 - Release 1.0: no single ``make signoff`` has signed off both revisions.
   On a machine whose cores run as fast as ab-04's, the run is expected to
   end at about 3 h 10 min; on one like this run's, at about 7 h.

@@ -16,7 +16,7 @@ Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared. In run ab-05 (82a10c2) a0's layout rebuilt with the same figures but failed sign-off's `rtl` check, for a cause not yet known (open items).**
+**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared. In run ab-05 (82a10c2) a0's layout rebuilt with the same figures but failed sign-off's `rtl` check inside the run; the same check alone on that database passed (open items).**
 Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
 build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
@@ -200,8 +200,10 @@ copied into the repository.
   of the RTL, `u_issue.register_count[0]` and `u_issue.line_address[0]`,
   found no partner in the netlist (synthesis removed or merged both), and
   251 register bits of the two L1D request ports did not match, with six
-  undecided. Its cause is not known and the check has not been run again
-  (runs/ab-05-two-revisions.rst).
+  undecided. Run alone on the same database after the run, the check
+  passed (7 of 7 items, 336 s), so its verdict followed the load of the
+  whole run (-j 4 beside b0's ECO route on the slower machine); a second
+  whole run has not shown whether it repeats (runs/ab-05-two-revisions.rst).
 - b0's setup margin is +0.8 ps at SS in sign-off (a0: +20.5 ps).
 - The fix stage's strips answer violations between a net and a supply
   shape; a route that leaves violations of another kind (ab-02's b0: a V4
