@@ -2,6 +2,13 @@ include = "signoff/vlsu.limits.toml"
 name = "vlsu-$rev"
 design = "designs/vlsu_$rev.json"
 
+# Every tool's time-out at three times its default. In run ab-05 (a machine
+# that ran the flow 2.5 times as long as ab-04's) the rtl check, run beside
+# b0's ECO route, left its full comparison after about 45 minutes, went on
+# with the RTL read optimised and a lower proof effort, and failed; on the
+# same database it passes in six minutes alone and with every core busy.
+patience = 3
+
 [vars]
 rev = "a0"
 
