@@ -48,6 +48,13 @@ export BASE_UTILIZATION_MAX = 0.48
 # is built without it, so that a0's signed-off layout rebuilds unchanged.
 export TAP_MOVE_MARGIN = 10
 
+# b0's global placement keeps each line buffer channel (between a bank's two
+# macros) at most 50% usable (flow/place.tcl, LINE BUFFER CHANNELS). With
+# the channels as full as a0's, b0's detailed route spent about 70 minutes
+# in passes on one worker there and left 11 violations in them (run ab-05).
+# a0 is placed as before, so that its signed-off layout rebuilds unchanged.
+export CHANNEL_MAX_DENSITY = 50
+
 $(SOURCES): eco/apply.sh $(wildcard eco/$(REV)/*.patch) $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv)
 	eco/apply.sh $(REV) $(SOURCE_DIR)
 	touch $@

@@ -16,7 +16,40 @@ if {$step eq "global"} {
   # Port buffers go in first, so that the placer takes those behind the north
   # pins out from over the line buffer.
   buffer_ports -inputs -outputs
+
+  # LINE BUFFER CHANNELS
+  # Each bank's two macros face each other across a 20 um channel that
+  # opens only to the south. With CHANNEL_MAX_DENSITY set (b0), the placer
+  # keeps each channel at most that percentage usable, through a partial
+  # blockage that lives only for this placement: the legaliser would take a
+  # partial blockage as a hard one.
+  set channel_blockages {}
+  if {[info exists ::env(CHANNEL_MAX_DENSITY)]} {
+    foreach bank {0 1} {
+      set found {}
+      foreach half {lo hi} {
+        foreach inst [$block getInsts] {
+          if {[[$inst getMaster] isBlock] && [string match "*u_bank${bank}_$half.u_macro" [$inst getName]]} {
+            lappend found $inst
+          }
+        }
+      }
+      if {[llength $found] != 2} {
+        error "place: bank $bank has [llength $found] line buffer macros"
+      }
+      set lo [[lindex $found 0] getBBox]
+      set hi [[lindex $found 1] getBBox]
+      set blockage [odb::dbBlockage_create $block [$lo xMax] [$lo yMin] [$hi xMin] [$lo yMax]]
+      $blockage setMaxDensity $::env(CHANNEL_MAX_DENSITY)
+      lappend channel_blockages $blockage
+      puts [format "place: bank %d channel (%.2f %.2f) (%.2f %.2f) um at most %s%% usable" $bank \
+        {*}[lmap v [list [$lo xMax] [$lo yMin] [$hi xMin] [$lo yMax]] {expr {double($v) / [$block getDbUnitsPerMicron]}}] $::env(CHANNEL_MAX_DENSITY)]
+    }
+  }
   global_placement -timing_driven -routability_driven -density 0.60
+  foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   estimate_parasitics -placement
 
   # Port buffers and the placer's own buffers need their supplies.
