@@ -55,6 +55,11 @@ export TAP_MOVE_MARGIN = 10
 # a0 is placed as before, so that its signed-off layout rebuilds unchanged.
 export CHANNEL_MAX_DENSITY = 50
 
+# b0's ECO repair and final report read the extracted parasitics before the
+# constraints, so that the port budgets count from the register that sign-off
+# counts from (flow/corners.tcl, read_constraints_and_parasitics).
+export PARASITICS_FIRST = 1
+
 $(SOURCES): eco/apply.sh $(wildcard eco/$(REV)/*.patch) $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv)
 	eco/apply.sh $(REV) $(SOURCE_DIR)
 	touch $@

@@ -96,9 +96,7 @@ if {$step eq "repair"} {
   # parasitics do not supply.
   set_wire_estimates
   set ::clock_tree_built 1
-  read_constraints func
-  read_spef -corner slow $build/6_5_0_extract.spef
-  read_spef -corner fast $build/6_5_0_extract.spef
+  read_constraints_and_parasitics func $build/6_5_0_extract.spef
   report_corners routed
   route_census routed
 

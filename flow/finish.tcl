@@ -16,9 +16,7 @@ write_spef $build/6_final.spef
 
 # REPORTS
 set ::clock_tree_built 1
-read_constraints func
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+read_constraints_and_parasitics func $build/6_final.spef
 report_corners final
 cell_count
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -scenes slow > $build/6_final_setup.rpt
