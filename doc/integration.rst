@@ -235,6 +235,10 @@ Open items
   check inside the run and passed it alone on the same database, and b0 to ab-04's detailed route, and was
   stopped in b0's fix stage on a machine that runs the flow at about 2.5 times ab-04's
   times (runs/ab-05-two-revisions.rst). b0's setup margin at SS is +0.8 ps
-  in sign-off.
+  in sign-off at 6964b59. From 6f1a503 b0's global placement keeps the line
+  buffer's two channels at most half usable, and from c7f0c44 b0's ECO
+  repair reads the extracted parasitics before the constraints; run b0-07
+  built b0 so from ab-05's b0 power-grid database (runs/b0-06-channels.rst).
+  b0's pins, outline and macros are unchanged by both.
 - The SRAM macros are the kit's abstract models with a typical view only, so
   every figure that rests on their timing or power is an estimate.

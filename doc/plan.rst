@@ -479,6 +479,12 @@ final database and keeps ports, pins, pin order and outline. The macro
 placement is held by a short script that lists both revisions' pins and macros
 and compares them.
 
+b0's global placement alone keeps each of the line buffer's two channels at
+most half usable, through a partial placement blockage that lives only during
+global placement: with the channels as full as a0's (about 63% after the tree
+and its hold buffers), b0's detailed route spent its last passes there, on
+one worker at a time, and left violations in them (runs b0-06 and b0-07).
+
 The b0 RTL is a patch set in ``eco/b0`` that make applies to a copy of a0's
 sources, so a0's RTL, bench and scripts stay as they are and make still
 rebuilds a0 exactly.

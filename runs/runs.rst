@@ -305,6 +305,36 @@ assertions only.
      - 11 after detailed route, 3 in the ECO route, as ab-04
      - as ab-04
 
+   * - b0-06 ab-05's b0 detailed route again, a DRC report after each pass
+     - 82a10c2's database, 2fc270a's flow
+     - detailed route (stopped in pass 14)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - ab-05's counts to pass 13 (180); every marker from pass 5 on in the two line buffer channels
+     - as ab-04
+
+   * - b0-07 b0 with its line buffer channels at most 50% usable in global placement
+     - 6f1a503 (from ab-05's b0 power-grid database)
+     - GDS; whole signoff run: SIGNOFF FAIL (slack: hold at input ports; clocks: slew at TT)
+     - +15.5 (signoff)
+     - 0.0
+     - -4.9 (FF, signoff; 44 endpoints)
+     - 0
+     - 0 after 9 detailed-route passes (72 min) and 4 ECO-route passes
+     - 76,394 cells
+
+   * - b0-07 again from its routed database, ECO repair with the parasitics read first
+     - c7f0c44
+     - GDS; signoff run --only slack: PASS (36 of 36); clocks not run (same tree as above)
+     - +13.0 (signoff)
+     - 0.0
+     - +4.3 (signoff, every corner)
+     - 0
+     - 0 after 5 ECO-route passes (router)
+     - 76,529 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -328,5 +358,6 @@ Both revisions: `ab-01 the first make signoff of both revisions
 b0's ECO route <b0-04-eco.rst>`_, `ab-04 the fourth, and b0-05 b0's fix stage,
 SIGNOFF PASS for each revision <ab-04-two-revisions.rst>`_, `ab-05 the fifth,
 a0's rtl check failed, stopped in b0's fix stage <ab-05-two-revisions.rst>`_,
-and `the table of
+`b0-06 and b0-07 b0's detailed route in the line buffer's channels
+<b0-06-channels.rst>`_, and `the table of
 both revisions' figures <revisions.rst>`_.

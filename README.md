@@ -16,7 +16,7 @@ Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared. In run ab-05 (82a10c2) a0's layout rebuilt with the same figures but failed sign-off's `rtl` check inside the run; the same check alone on that database passed (open items).**
+**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared. In run ab-05 (82a10c2) a0's layout rebuilt with the same figures but failed sign-off's `rtl` check inside the run; the same check alone on that database passed. From 6f1a503 and c7f0c44 the flow builds b0 differently (its line buffer channels kept at most half usable in global placement, and its ECO repair reading the extracted parasitics before the constraints); that build, run b0-07, routes in 9 detailed-route passes and 72 minutes where ab-05's took 26 and 177 and left 11 violations, but is not signed off: 15 clock pins are over the 60 ps slew limit at TT (open items); its hold misses at input ports are gone at c7f0c44 (sign-off `slack` alone: setup +13.0 ps, hold +4.3 ps).**
 Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
 build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
@@ -65,6 +65,28 @@ runs/revisions.rst.
 
 Routed layout of revision b0, run b0-05 (commit 6964b59), drawn as a0's
 above.
+
+Runs b0-06 and b0-07 (runs/b0-06-channels.rst) found where b0's detailed
+route spent its time: routed again with a report after each pass, every
+violation of ab-05's b0 from pass 5 on, and every pass that ran on one
+worker, lay in the line buffer's two 20 um channels, which the tree and its
+hold buffers fill to 63%. With each channel at most half usable during
+global placement (6f1a503, b0 only), b0-07's channels held 25% after
+global placement and 36% after the tree, and it routed to 0 violations in 9 passes and 72 minutes, and its ECO
+route took 4 passes. Its sign-off then failed `slack` on hold at input ports
+(-4.9 ps at FF), which the flow had not seen because it chose the port
+budgets' reference register before reading the extracted parasitics
+(c7f0c44 reads them first for b0; on b0-07 taken again from its routed
+database, `slack` then passed with setup +13.0 ps and hold +4.3 ps), and
+`clocks` on the slew of 15 clock
+pins at TT (95.2 ps, limit 60 ps): one leaf of the return data's gated
+clock drives registers at the north end of bank 0's channel from a buffer
+south-west of bank 0's low macro.
+
+<img src="runs/b0_07_route.png" width="480" alt="routed layout of revision b0, run b0-07">
+
+Routed layout of revision b0, run b0-07 (flow of 6f1a503, before the
+ECO change of c7f0c44), drawn as a0's above.
 
 ## Targets and results
 
@@ -187,23 +209,53 @@ copied into the repository.
   rebuilt b0's detailed route to ab-04's 11 violations and was stopped in
   b0's fix stage, before b0's sign-off
   (runs/ab-05-two-revisions.rst).
-  Such a run is expected to end at about 3 h 10 min on a machine as fast
+  Such a run was expected to end at about 3 h 10 min on a machine as fast
   as ab-04's and at about 7 h on one like ab-05's, over the about
-  six hours that the run is given.
-- On the slower machine about 70 minutes of b0's detailed route are
-  passes that run on one worker at a time, while its violations fall from
-  297 to 84; the eleven it leaves lie in the line buffer's two channels at
-  the macros' mid-height. The region of those workers is not yet known,
-  and no change to it has been tried (runs/ab-05-two-revisions.rst).
+  six hours that the run is given. With b0's detailed route at 72 minutes
+  and its ECO route at 4 passes (b0-07), the estimate on a machine like
+  ab-05's is about 5 h 30 min, a0's route and sign-off then being the
+  longer branch; no whole run has shown it.
+- b0 as built from 6f1a503 is not signed off. In b0-07 one leaf of the
+  return data's gated clock (`clknet_4_15__leaf_u_return0.data_clk`, 10
+  sinks) is driven from a buffer at (33.9, 90.2) um, south-west of bank 0's
+  low macro, to registers up to (73.3, 134.7) um at the north end of bank
+  0's channel, and 15 clock pins reach 95.2 ps of slew at TT (limit 60 ps,
+  sign-off `clocks`). In ab-05's b0 the same register hung on a leaf
+  within 6 um of it. The tree step built the leaf so (its database shows
+  it as the final one does): the buffer sits at the low macro's south-west
+  corner, about 40 um west and 45 um south of its farthest sink, where the
+  legaliser would put a buffer placed over the macro; the tree step's log
+  has not been read for it, and no change is made yet
+  (runs/b0-06-channels.rst).
+- b0's detailed route in ab-05 spent about 70 minutes in passes on one
+  worker at a time and left 11 violations. Routed again with a report after
+  each pass (run b0-06), every violation from pass 5 on lay in the line
+  buffer's two channels, at the macros' mid-height, which the tree and its
+  hold buffers fill to 63%. From 6f1a503 b0's global placement keeps each
+  channel at most half usable; b0-07 (from ab-05's b0 power-grid database)
+  then routed to 0 in 9 passes and 72 minutes, and its setup WNS at SS in
+  the flow's final report rose to +15.5 ps (runs/b0-06-channels.rst). The
+  band south of the line buffer is 3 points fuller (57%). No whole `make
+  signoff` has run with it.
 - In ab-05 a0's `rtl` check failed on a layout whose synthesis and routes
   repeated those of ab-01, ab-02 and ab-04, where it passed: two registers
   of the RTL, `u_issue.register_count[0]` and `u_issue.line_address[0]`,
   found no partner in the netlist (synthesis removed or merged both), and
   251 register bits of the two L1D request ports did not match, with six
   undecided. Run alone on the same database after the run, the check
-  passed (7 of 7 items, 336 s), so its verdict followed the load of the
-  whole run (-j 4 beside b0's ECO route on the slower machine); a second
-  whole run has not shown whether it repeats (runs/ab-05-two-revisions.rst).
+  passed (7 of 7 items, 336 s), and again with every core busy beside
+  runs b0-06 and b0-07 (361 s). Its logs show that inside the run it left
+  its comparison of the RTL as written after about 45 minutes and went on
+  with the RTL read optimised and ABC at 100 conflicts instead of 3,000.
+  From 6cdf8b4 the configuration sets `patience = 3`, every tool's time-out
+  three times its default; no whole run has shown whether that is enough
+  (runs/ab-05-two-revisions.rst, runs/b0-06-channels.rst).
+- a0's ECO repair and final report still read the SDC before the extracted
+  parasitics, so its port budgets count from a register chosen on estimated
+  ones; b0 reads them the other way from c7f0c44, since that order left
+  b0-07 with hold misses at input ports (-4.9 ps at FF) that the flow did not
+  see. a0's signed-off layout passes sign-off's hold items, and a0 keeps the
+  order so that it rebuilds unchanged (runs/b0-06-channels.rst).
 - b0's setup margin is +0.8 ps at SS in sign-off (a0: +20.5 ps).
 - The fix stage's strips answer violations between a net and a supply
   shape; a route that leaves violations of another kind (ab-02's b0: a V4
