@@ -341,8 +341,14 @@ south-west corner of ``u_bank0_lo``: its sinks span x 33.9 to 73.3 um and y
 after it moved the buffer or the register. In ab-05's b0 the same register
 was on a leaf whose buffer stood 6 um from it (sinks within 76.4 to 77.3 by
 130.1 to 136.1 um). The buffer's place is where the legaliser would put a
-buffer placed over the macro; the tree step's log has not been read for
-it, and the flow has no change for it yet.
+buffer placed over the macro. The tree step's log shows how the leaf
+came about: the gate ``u_return0.u_data_gate`` (513 registers) was split
+into four gates of 128 registers each by halving its registers' spread
+twice (flow/cts.tcl), and the original gate kept a quarter whose registers
+lie on both sides of ``u_bank0_lo``, west of it and in bank 0's channel;
+the tree of that quarter (``Generating H-Tree topology for net
+u_return0.data_clk``) hangs the far registers on a leaf whose buffer could
+not stand over the macro. The flow has no change for it yet.
 
 b0-07 again from its routed database (c7f0c44)
 ----------------------------------------------

@@ -224,9 +224,10 @@ copied into the repository.
   within 6 um of it. The tree step built the leaf so (its database shows
   it as the final one does): the buffer sits at the low macro's south-west
   corner, about 40 um west and 45 um south of its farthest sink, where the
-  legaliser would put a buffer placed over the macro; the tree step's log
-  has not been read for it, and no change is made yet
-  (runs/b0-06-channels.rst).
+  legaliser would put a buffer placed over the macro. The tree step had
+  split the return data's gate into four by halving its registers' spread,
+  and the original gate kept a quarter with registers on both sides of the
+  macro; no change is made yet (runs/b0-06-channels.rst).
 - b0's detailed route in ab-05 spent about 70 minutes in passes on one
   worker at a time and left 11 violations. Routed again with a report after
   each pass (run b0-06), every violation from pass 5 on lay in the line
