@@ -55,6 +55,13 @@ export TAP_MOVE_MARGIN = 10
 # a0 is placed as before, so that its signed-off layout rebuilds unchanged.
 export CHANNEL_MAX_DENSITY = 50
 
+# b0's tree step moves or splits a leaf buffer that is more than 60 um from
+# one of its sinks (flow/cts.tcl, FAR LEAVES). In run b0-07 one leaf of
+# u_return0's data gate sat at a corner of bank 0's low macro, 40 to 45 um
+# from its sinks in the bank's channel, and its clock pins saw 95 ps of slew
+# at TT. a0's tree is built as before.
+export LEAF_SPLIT_UM = 60
+
 # b0's ECO repair and final report read the extracted parasitics before the
 # constraints, so that the port budgets count from the register that sign-off
 # counts from (flow/corners.tcl, read_constraints_and_parasitics).

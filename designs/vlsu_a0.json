@@ -38,7 +38,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,empty_rate",
       "+test=align",
       "+test=store",
       "+test=first_fault",

@@ -38,7 +38,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,empty_rate",
       "+test=align,quad_align",
       "+test=store",
       "+test=first_fault,quad_first_fault",

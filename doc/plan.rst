@@ -67,7 +67,10 @@ Issue keeps the pipeline free of collisions:
 
 - Pacing. An op that makes k registers holds the write ports for ceil(k/2)
   cycles, so the next op's last request leaves no earlier than that many cycles
-  after this op's last request.
+  after this op's last request. A load with no request (no active byte) still
+  makes its k registers: it leaves the crack register no earlier than the
+  previous op's last request would allow, and the cycle in which it leaves
+  counts as its last request.
 - Backlog. While a line of a younger op sits in a bank, or the result buffer
   holds a register, no request leaves. Returns then stop within one L1D round
   trip and the banks and the result buffer drain.

@@ -1,4 +1,4 @@
-.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock test-route-gate test-route-fix revision-table test-revision-table
+.PHONY: scan-stitch cts route eco finish gds check-clock check-clock-cts test-check-clock test-route-gate test-verdict test-route-fix revision-table test-revision-table
 
 # Detailed routing and the ECO route took up to 26.5 GB (runs a0-10 to
 # a0-12), most of it in the first passes: a0-13's detailed route held up to
@@ -121,6 +121,10 @@ check-clock-cts: $(BUILD_DIR)/6_2_cts.odb
 # The gate must hold a second route back until the first one's fourth pass.
 test-route-gate:
 	tests/cases/route_gate.sh
+
+# make signoff's sign-off step passes only on SIGNOFF PASS (tests/verdict.sh)
+test-verdict:
+	tests/cases/verdict.sh
 
 # One table of both revisions' closure figures from the run in build/ (after
 # make signoff): make revision-table RUN=name COMMIT=hash

@@ -183,6 +183,131 @@ if {$step eq "tree"} {
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -delay_buffer_derate 0
   detailed_placement
+
+  # FAR LEAVES
+  # With LEAF_SPLIT_UM set (b0), a leaf buffer of the tree that is more than
+  # that far (Manhattan, um) from one of its sinks is moved or split. The
+  # builder's sink clusters are at most 40 um across, and every clustered
+  # leaf of b0's tree lies within 54 um of its sinks; but the tree of a
+  # clock gate whose registers lie on both sides of a macro can put a leaf
+  # over the macro, which legalisation then moves to the macro's corner: in
+  # run b0-07 one leaf of u_return0's data gate, at the south-west corner of
+  # bank 0's low macro, drove sinks 40 um and 45 um away in the bank's
+  # channel, and its clock pins saw 95 ps of slew at TT. A leaf whose sinks
+  # fit in the limit (width plus height) moves to their centre. Otherwise
+  # its sinks are split in two by nearest centre (from the sinks nearest and
+  # farthest from the buffer); the buffer moves to the centre of one group
+  # and a second buffer of its size, on the same input net, drives the
+  # other from its centre. The builder's dummy loads (buffers with no
+  # output net) count as sinks. Up to three passes, until no leaf is over
+  # the limit. a0's tree is built without it, so that its signed-off layout
+  # rebuilds unchanged.
+  proc leaf_centre {sinks} {
+    set sx 0.0
+    set sy 0.0
+    foreach sink $sinks {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    return [list [expr {round($sx / [llength $sinks])}] [expr {round($sy / [llength $sinks])}]]
+  }
+  proc leaf_place {inst centre} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $centre 0] - [$master getWidth] / 2}] [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  if {[info exists ::env(LEAF_SPLIT_UM)]} {
+    set limit [expr {round($::env(LEAF_SPLIT_UM) * $dbu)}]
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set changed 0
+      set over 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+          }
+          set load [$iterm getInst]
+          if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
+            set leaf 0
+          }
+          lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+        if {!$leaf || $driver eq "" || [llength $sinks] == 0} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        lassign [lrange [$driver getAvgXY] 1 2] bx by
+        set far ""
+        set near ""
+        foreach sink $sinks {
+          set distance [expr {abs([lindex $sink 1] - $bx) + abs([lindex $sink 2] - $by)}]
+          if {$far eq "" || $distance > [lindex $far 0]} {
+            set far [list $distance {*}[lrange $sink 1 2]]
+          }
+          if {$near eq "" || $distance < [lindex $near 0]} {
+            set near [list $distance {*}[lrange $sink 1 2]]
+          }
+        }
+        if {[lindex $far 0] <= $limit} continue
+        incr over
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $limit || [llength $sinks] == 1} {
+          set centre [leaf_centre $sinks]
+          leaf_place $buffer $centre
+          puts [format "cts: leaf %s reached %.1f um; its buffer moves to its %d sinks at (%.1f, %.1f) um" [$net getName] \
+            [expr {double([lindex $far 0]) / $dbu}] [llength $sinks] [expr {double([lindex $centre 0]) / $dbu}] [expr {double([lindex $centre 1]) / $dbu}]]
+          incr changed
+          continue
+        }
+        set centres [list [lrange $near 1 2] [lrange $far 1 2]]
+        for {set round 0} {$round < 10} {incr round} {
+          set groups {{} {}}
+          foreach sink $sinks {
+            lassign [lrange $sink 1 2] x y
+            set d0 [expr {abs($x - [lindex $centres 0 0]) + abs($y - [lindex $centres 0 1])}]
+            set d1 [expr {abs($x - [lindex $centres 1 0]) + abs($y - [lindex $centres 1 1])}]
+            lset groups [expr {$d1 < $d0 ? 1 : 0}] end+1 $sink
+          }
+          if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} break
+          set centres [list [leaf_centre [lindex $groups 0]] [leaf_centre [lindex $groups 1]]]
+        }
+        if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+          puts "cts: leaf [$net getName] is over the limit and does not split"
+          continue
+        }
+        set master [$buffer getMaster]
+        set clone [odb::dbInst_create $block $master "[$buffer getName]_far$pass"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_far$pass"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+        [$clone findITerm Y] connect $clone_net
+        foreach sink [lindex $groups 1] {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $clone_net
+        }
+        leaf_place $buffer [lindex $centres 0]
+        leaf_place $clone [lindex $centres 1]
+        puts [format "cts: leaf %s reached %.1f um; split into %d sinks at (%.1f, %.1f) um and %d on %s at (%.1f, %.1f) um" [$net getName] \
+          [expr {double([lindex $far 0]) / $dbu}] [llength [lindex $groups 0]] \
+          [expr {double([lindex $centres 0 0]) / $dbu}] [expr {double([lindex $centres 0 1]) / $dbu}] \
+          [llength [lindex $groups 1]] [$clone getName] \
+          [expr {double([lindex $centres 1 0]) / $dbu}] [expr {double([lindex $centres 1 1]) / $dbu}]]
+        incr changed
+      }
+      puts "cts: far leaves, pass $pass: $over over [format %.0f $::env(LEAF_SPLIT_UM)] um, $changed moved or split"
+      if {$changed == 0} break
+      detailed_placement
+    }
+    if {$over > 0 && $changed == 0} {
+      puts "cts: $over leaves stay over the limit"
+    }
+  }
   check_placement
   global_connect
   save_stage 6_2_0_tree

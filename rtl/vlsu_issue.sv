@@ -204,7 +204,10 @@ module vlsu_issue #(
 
   // PACING
   // The op's last micro-op waits until the previous op's registers have had
-  // their write-port cycles. Earlier micro-ops of the op are not held.
+  // their write-port cycles. Earlier micro-ops of the op are not held. A
+  // load with no line to send still writes its registers: it leaves the
+  // crack register only when the previous op's pacing has run out, and
+  // paces the next op from the cycle in which it leaves.
 
   assign paced = pace_wait != 2'd0;
 
@@ -234,7 +237,11 @@ module vlsu_issue #(
   // First-fault ops wait until their requests have left, so that the
   // first-fault state only ever belongs to the op in this register.
 
-  assign finish = valid && left == 3'd0 && (!first_fault || (remaining == 3'd0 && port_idle == 2'b11));
+  logic no_line;
+
+  assign no_line = exists == 3'd0;
+  assign finish = valid && left == 3'd0 && !(load && no_line && paced)
+               && (!first_fault || (remaining == 3'd0 && port_idle == 2'b11));
 
   // An op of N registers holds the write ports for ceil(N / 2) cycles and
   // the crossbar for ceil(N / REGS_PER_PASS) passes.
@@ -262,7 +269,7 @@ module vlsu_issue #(
     if (rst) begin
       pace_wait <= 2'd0;
     end
-    else if (valid && load && (near_take || far_take) && left == 3'd0) begin
+    else if (valid && load && (((near_take || far_take) && left == 3'd0) || (no_line && finish))) begin
       pace_wait <= pace_start;
     end
     else if (paced) begin

@@ -1707,12 +1707,27 @@ module vlsu_tb;
   endtask
 
   task automatic test_first_fault();
+    directed_t d;
     first_fault_cases(0);
     write_chicken(32'h1);
     wait_chicken();
     first_fault_cases(1);
     write_chicken(32'h0);
     wait_chicken();
+
+    // A plain load is decided by a fault on any of its lines: three-line
+    // four-register loads, 32 in a row (one in every slot) for each case of
+    // line 1 or line 2 faulting alone, with line 0 on either port
+    // (address bit 6)
+    fixed_latency = 3;
+    out_of_order = 0;
+    fault_pct = 0;
+    for (int n = 0; n < 128; n++) begin
+      d = make_op(KIND_LOAD, 48'h0000_5D00_0030 + 48'(n * 4096) + 48'((n / 32) % 2 * 64), 32'hFFFF_FFFF, 0, 3, 0);
+      d.fault = n < 64 ? {2'd2, 2'd3, 2'd2} : {2'd3, 2'd2, 2'd2};
+      directed_q.push_back(d);
+    end
+    drain();
   endtask
 
   task automatic test_random();
@@ -2706,7 +2721,7 @@ module vlsu_tb;
     vrf_ready_pct[0] = random_range(50, 90);
     vrf_ready_pct[1] = random_range(50, 90);
     id = next_id;
-    run_ops(GEN_EMPTY, 600, 0);
+    run_ops(GEN_EMPTY, 900, 0);
     drain();
     empty_lines = 0;
     empty_ops = 0;
@@ -2725,6 +2740,39 @@ module vlsu_tb;
     fault_pct = 0;
   endtask
 
+  // Four-register loads at full rate, every fourth one with no active byte.
+  // Such a load sends no line but still writes its four registers with
+  // zeros, so it must wait out the pacing of the load before it and pace the
+  // load after it, or the stream falls behind its stated rate (Interface
+  // specification, Performance: four-register loads one every two cycles at
+  // every supported REGS_PER_PASS). Response latencies 1 and 4, in order.
+  task automatic test_empty_rate();
+    directed_t d;
+    int start;
+    real rate;
+    int latencies [2] = '{1, 4};
+    out_of_order = 0;
+    fault_pct = 0;
+    req_ready_pct = '{100, 100};
+    vrf_ready_pct = '{100, 100};
+    foreach (latencies[l]) begin
+      fixed_latency = latencies[l];
+      start = next_id;
+      for (int n = 0; n < 200; n++) begin
+        d = make_op(KIND_LOAD, {42'h00_0074_0000 + 42'(l * 4096 + n * 3), 6'h00}, n % 4 == 3 ? 32'h0 : 32'hFFFF_FFFF,
+                    (n / 4) % 4, 3, 0);
+        directed_q.push_back(d);
+      end
+      drain();
+      rate = cycles_per_op(start + 20, start + 180);
+      $display("empty_rate: latency %0d, REGS_PER_PASS %0d: %0.3f cycles per four-register load, one in four with no active byte",
+               latencies[l], regs_per_pass, rate);
+      if (rate > 2.0)
+        fail($sformatf("four-register loads with one in four empty ran at %0.3f cycles per op at latency %0d, above the stated 2",
+                       rate, latencies[l]));
+    end
+  endtask
+
   logic [11:0] unmapped [8] = '{12'h00C, 12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC, 12'h002, 12'h011};
 
   // MAIN
@@ -2733,6 +2781,7 @@ module vlsu_tb;
 
   task automatic run_test(string name);
     case (name)
+      "empty_rate": test_empty_rate();
       "workload": test_workload();
       "align": test_align();
       "store": test_store();

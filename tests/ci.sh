@@ -55,6 +55,7 @@ step xprop make xprop
 step test-xprop make test-xprop
 step test-slots-overflow make test-slots-overflow
 step test-route-gate make test-route-gate
+step test-verdict make test-verdict
 step test-route-fix make test-route-fix
 step test-revision-table make test-revision-table
 

@@ -20,6 +20,7 @@ set -uo pipefail
 # by default). Left in the environment, they would send b0's make into a0's
 # build folder, since the Makefile sets them only when unset.
 unset REV BUILD_DIR RTL_FILES
+. tests/verdict.sh
 
 revs="${REVS:-a0 b0}"
 a0_threads="${A0_THREADS:-12}"
@@ -108,15 +109,15 @@ judge() {
   wait $signoff_job
   local status=$?
   tail -n 60 "$logs/signoff.log"
+  # Only SIGNOFF PASS passes the step (tests/verdict.sh).
   local verdict
-  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$logs/signoff.log" | tail -n 1)
-  echo "signoff: $(stamp) $rev signoff run exit $status: ${verdict:-no verdict line}"
-  if [ $status -eq 0 ] && [ -n "$verdict" ]; then
+  if verdict=$(signoff_verdict "$status" "$logs/signoff.log"); then
     echo "signoff passed" >> "$logs/steps.txt"
   else
     echo "signoff FAILED" >> "$logs/steps.txt"
   fi
-  echo "${verdict:-no verdict}" > "$logs/verdict.txt"
+  echo "signoff: $(stamp) $rev signoff run exit $status: $verdict"
+  echo "$verdict" > "$logs/verdict.txt"
 }
 
 for rev in $revs; do
