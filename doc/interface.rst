@@ -202,8 +202,9 @@ A transfer on a valid/ready port happens in a cycle where both are high. Once
 the block raises a valid it keeps it high, with the same payload, until the
 transfer. The one exception is ``l1d_reqP_mask``, which can lose bytes under the
 first-fault rule while it waits, and never gains any. ``disp_ready`` does not
-depend on ``disp_valid`` in the same cycle. The block may hold any of its valid
-outputs low for any number of cycles.
+depend on ``disp_valid`` in the same cycle. Dispatch may withdraw or change its
+offer while ``disp_ready`` is low. The block may hold any of its valid outputs
+low for any number of cycles.
 
 The L1D return ports and ``rob_valid`` have no ready. The block takes a
 response in every cycle in which ``l1d_retP_valid`` is high.
@@ -384,7 +385,8 @@ when no line faulted.
 A clear also acts on the op's requests that have not transferred yet. If a
 fault beyond the first active element is on ``l1d_retP_valid`` in cycle t, every
 request of that op that transfers in cycle t + 2 or later carries no mask byte
-at or above the op's image offset ``e * E``. A request whose mask becomes empty
+at or above the op's image offset ``e * E``. A request that transfers in cycle
+t + 1 or earlier carries its full mask. A request whose mask becomes empty
 before it is offered is not sent; one already offered still transfers, with the
 empty mask, and its response changes nothing. A clear never acts on another
 op's requests. Requests that already transferred still get their responses,
@@ -397,12 +399,13 @@ Performance
 -----------
 
 These hold with every ready input high, with in-order responses of a fixed
-latency, and with REGS_PER_PASS registers made per crossbar pass (read from
-``CONFIG``).
+latency of at most 22 cycles, and with REGS_PER_PASS registers made per
+crossbar pass (read from ``CONFIG``).
 
 - Single-register loads of one or two lines are accepted and completed one per
   cycle, in steady state.
-- Four-register loads run one per ``8 / REGS_PER_PASS`` cycles.
+- Four-register loads run one every two cycles, at REGS_PER_PASS 2 and at 4,
+  up to a fixed latency of 50 cycles.
 - In revision b0 the same figures hold for 16-byte elements, and a
   load-and-replicate-quadword counts as a single-register load.
 - A first-fault load is held in the crack register until both request ports
@@ -443,7 +446,7 @@ nothing; such a read returns zero.
    * - 0x008
      - ``CONFIG``
      - RO
-     - bits [2:0] REGS_PER_PASS
+     - bits [2:0] REGS_PER_PASS; other bits read zero
    * - 0x010
      - ``OPS_DONE``
      - RO
@@ -455,7 +458,8 @@ nothing; such a read returns zero.
    * - 0x018
      - ``LB_FILLS``
      - RO
-     - returned lines written into the line buffer, not bypassed
+     - returned load lines without a fault written into the line buffer, not
+       bypassed; faulting and store responses never count
    * - 0x01C
      - ``FAULTS``
      - RO
@@ -465,8 +469,8 @@ Chicken bits
 ~~~~~~~~~~~~
 
 - ``NO_FF`` (bit 0): the first-fault flag is ignored, as above.
-- ``SERIAL`` (bit 1): an op sends its first request only after every older op
-  has completed on the ROB port.
+- ``SERIAL`` (bit 1): an op sends its first request no earlier than the cycle
+  after every older op has completed on the ROB port.
 
 The core uses a copy of ``CHICKEN`` that is carried from ``pclk`` as one word. An
 op samples the copy once, when it is accepted, so a change never splits an op.
@@ -485,15 +489,21 @@ The counters are 32 bits wide, count in the ``clk`` domain, wrap, are cleared by
 ``rst_n`` and can't be written. A read of a counter holds ``pready`` low while the
 value is copied across, which takes at most 4 ``pclk`` and 4 ``clk`` cycles, and
 returns the count at one ``clk`` edge between the access's first cycle and its
-last. A counter read that starts, or is waiting, while ``clk`` is in reset ends
-at once with ``pslverr`` high.
+last. ``pclk`` sees the core reset through two synchronisers: from the second
+rising ``pclk`` edge after the second rising ``clk`` edge after ``rst_n`` falls,
+until the second rising ``pclk`` edge after the second rising ``clk`` edge after
+it rises. A counter read that starts in that time ends with no wait state and
+``pslverr`` high; one that is waiting when that time begins ends in the next
+``pclk`` cycle with ``pslverr`` high.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are independent. Each is taken into its own clock
 domain by a two-stage synchroniser, so it acts two edges of that clock after it
-changes. The clock of a domain must run while its reset is asserted.
+changes. The clock of a domain must run while its reset is asserted. A reset
+held low across one rising edge of its domain's clock (one cycle) resets that
+domain fully.
 
 Core reset (``rst_n``)
    While the core is in reset, ``disp_ready``, ``rob_valid``, ``l1d_reqP_valid``
@@ -505,10 +515,12 @@ Core reset (``rst_n``)
 APB reset (``presetn``)
    ``CHICKEN`` returns to zero and an access in progress is dropped. The core
    runs on with its copy, which takes no new word during the reset except a
-   write already in transfer. When the reset ends the zero is sent to it. An
+   write already in transfer. When the reset ends the zero is sent to it, and
+   reaches it within 6 ``pclk`` and 4 ``clk`` cycles of ``presetn`` rising. An
    access that starts before the synchronised reset has released is held with
    ``pready`` low until it has, and then served, so an access in the first cycle
-   after ``presetn`` rises takes up to three wait states.
+   after ``presetn`` rises takes up to three wait states. An access that the
+   master keeps up across the reset is served after release.
 
 The testbench applies each reset alone in mid-traffic and makes an access in
 the first cycle after it ends.
@@ -534,7 +546,8 @@ Where requests meet
      - the response is written and the read waits; latency grows, results don't
        change
    * - 32 ops in flight
-     - ``disp_ready`` stays low until the oldest completes
+     - ``disp_ready`` stays low until the oldest completes, and can be high in
+       the cycle of that completion
    * - ops that make registers faster than a VRF port takes them
      - registers wait in the result buffer and requests stop; nothing is lost
    * - two ops with one destination
