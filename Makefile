@@ -62,6 +62,11 @@ export CHANNEL_MAX_DENSITY = 50
 # at TT. a0's tree is built as before.
 export LEAF_SPLIT_UM = 60
 
+# b0's ECO repair frees the kit's delay cells only after its slew and
+# capacitance repair (flow/eco.tcl, DELAY_CELLS_HOLD_ONLY): in run ab-06 it
+# buffered a long wire with a delay cell, 14.5 ps over the slew limit at SS.
+export DELAY_CELLS_HOLD_ONLY = 1
+
 # b0's ECO repair and final report read the extracted parasitics before the
 # constraints, so that the port budgets count from the register that sign-off
 # counts from (flow/corners.tcl, read_constraints_and_parasitics).
