@@ -221,24 +221,16 @@ Revisions
 Open items
 ----------
 
-- Revision a0 is signed off at commit 863fdab (run a0-13, SIGNOFF PASS),
-  and again at 34fc657, cc58c29 and 36eafbc with the same layout (runs
-  ab-01, ab-02 and ab-04). Its views here were written from that run's
-  final database.
-- Revision b0 is signed off at commit 6964b59 (run b0-05, SIGNOFF PASS),
-  built from the fix stage on, on the ECO-route database of run ab-04
-  (36eafbc); in ab-04 itself it failed only the routing check, on three M3
-  spacings that the fix stage of 6964b59 removes
-  (runs/ab-04-two-revisions.rst). No single ``make signoff`` has yet signed
-  off both revisions, so release 1.0 is not declared: run ab-05 (82a10c2)
-  rebuilt a0's layout pass for pass, which then failed sign-off's ``rtl``
-  check inside the run and passed it alone on the same database, and b0 to ab-04's detailed route, and was
-  stopped in b0's fix stage on a machine that runs the flow at about 2.5 times ab-04's
-  times (runs/ab-05-two-revisions.rst). b0's setup margin at SS is +0.8 ps
-  in sign-off at 6964b59. From 6f1a503 b0's global placement keeps the line
-  buffer's two channels at most half usable, and from c7f0c44 b0's ECO
-  repair reads the extracted parasitics before the constraints; run b0-07
-  built b0 so from ab-05's b0 power-grid database (runs/b0-06-channels.rst).
-  b0's pins, outline and macros are unchanged by both.
+- The RTL changed at 54665f9 (a load with no active byte keeps the pacing
+  rule). Revision a0 was signed off at commit 863fdab (run a0-13, SIGNOFF
+  PASS) and again at 34fc657, cc58c29 and 36eafbc, and revision b0 at
+  6964b59 (run b0-05, from the fix stage on, on run ab-04's ECO-route
+  database), all of the earlier RTL; the views described here were written
+  from a0-13's final database. Neither revision is signed off at the
+  current RTL, and release 1.0 is not declared. Run ab-06 (54665f9) was
+  stopped in a0's detailed route, which did not converge; b0's layout from
+  it passed sign-off's ``clocks`` and ``slack`` and failed ``electrical`` on
+  one net, which f4724e4 answers (run b0-08, runs/ab-06-two-revisions.rst).
+  b0's pins, outline and macros are a0's in every build.
 - The SRAM macros are the kit's abstract models with a typical view only, so
   every figure that rests on their timing or power is an estimate.

@@ -8,10 +8,12 @@ The commit is the one whose files the run used.
 
 RTL freeze: the RTL of commit 152a04d is frozen, and 37d433f derives the outline
 from its synthesis (doc/plan.rst, Sizes). Runs from a0-08 on use it; a later RTL
-change needs a reason from a report, a review or a failing test. Two such changes
+change needs a reason from a report, a review or a failing test. Three such changes
 so far: 1648520 removes the crossbar's constant port register, for the sign-off
-``rtl`` check (run a0-09), and 76537ea starts a reused slot's window afresh,
-for a fault that the pipeline model found (run a0-11). c823404 changes
+``rtl`` check (run a0-09), 76537ea starts a reused slot's window afresh,
+for a fault that the pipeline model found (run a0-11), and 54665f9 paces
+loads with no active byte, for a four-register stream that fell behind the
+specification's rate (bench ``empty_rate``, run ab-06). c823404 changes
 assertions only.
 
 .. list-table::
@@ -335,6 +337,36 @@ assertions only.
      - 0 after 5 ECO-route passes (router)
      - 76,529 cells
 
+   * - ab-06 a0, sixth make signoff of both revisions, RTL with the pacing change
+     - 54665f9
+     - detailed route (stopped in pass 18 at 3:15)
+     - +8.8 (global route)
+     - 0.0
+     - n/a
+     - 0
+     - 282 after pass 16, 1,712 after pass 17
+     - n/a
+
+   * - ab-06 b0, same run, far leaves moved or split in the tree step
+     - 54665f9
+     - GDS; signoff run --only slack,clocks,electrical: FAIL (electrical: slew 334.5 ps at SS on one net)
+     - +10.0 (signoff)
+     - 0.0
+     - +3.9 (FF, signoff)
+     - 0
+     - 0 after 8 detailed-route passes (34 min) and 6 ECO-route passes
+     - 76,974 cells
+
+   * - b0-08 ab-06's b0 from its routed database, delay cells freed after the slew repair
+     - f4724e4
+     - GDS; signoff run of the layout and timing checks (frozen left out): FAIL only on goals, split between two partial runs (bench left out); electrical, slack, clocks, routing, drc, lvs, rtl pass
+     - +10.0 (signoff)
+     - 0.0
+     - +4.0 (FF, signoff)
+     - 0
+     - 0 after 6 ECO-route passes (router)
+     - 76,974 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -359,5 +391,7 @@ b0's ECO route <b0-04-eco.rst>`_, `ab-04 the fourth, and b0-05 b0's fix stage,
 SIGNOFF PASS for each revision <ab-04-two-revisions.rst>`_, `ab-05 the fifth,
 a0's rtl check failed, stopped in b0's fix stage <ab-05-two-revisions.rst>`_,
 `b0-06 and b0-07 b0's detailed route in the line buffer's channels
-<b0-06-channels.rst>`_, and `the table of
+<b0-06-channels.rst>`_, `ab-06 the sixth, stopped in a0's
+detailed route, and b0-08 b0's ECO from its routed database
+<ab-06-two-revisions.rst>`_, and `the table of
 both revisions' figures <revisions.rst>`_.

@@ -16,7 +16,7 @@ Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: revision a0 is signed off (commit 863fdab, and again at 34fc657, cc58c29 with the same layout, and at 36eafbc with the same sign-off figures); revision b0 is signed off at commit 6964b59, built from its fix stage on, on the ECO-route database of run ab-04. No single `make signoff` has yet signed off both, so release 1.0 is not declared. In run ab-05 (82a10c2) a0's layout rebuilt with the same figures but failed sign-off's `rtl` check inside the run; the same check alone on that database passed. From 6f1a503 and c7f0c44 the flow builds b0 differently (its line buffer channels kept at most half usable in global placement, and its ECO repair reading the extracted parasitics before the constraints); that build, run b0-07, routes in 9 detailed-route passes and 72 minutes where ab-05's took 26 and 177 and left 11 violations, but is not signed off: 15 clock pins are over the 60 ps slew limit at TT (open items); its hold misses at input ports are gone at c7f0c44 (sign-off `slack` alone: setup +13.0 ps, hold +4.3 ps).**
+**Status: the RTL changed at 54665f9 (a load with no active byte now keeps the pacing rule, so four-register streams hold their two cycles per op), so the sign-offs of revision a0 (commit 863fdab, and again at 34fc657, cc58c29 and 36eafbc) and of revision b0 (commit 6964b59, from its fix stage on, on run ab-04's ECO-route database) are of the earlier RTL, and neither revision is signed off at the current one. Release 1.0 is not declared. Run ab-06 (54665f9), the first `make signoff` of the new RTL, was stopped in a0's detailed route, which did not converge (282 violations after pass 16, 1,712 after pass 17). b0's flow ended; on its final database sign-off's `clocks` passed (clock pin slew 49.8 ps at TT, limit 60 ps, where b0-07 had 95.2 ps) and `slack` passed (setup +10.0 ps, hold +3.9 ps), and `electrical` failed on the slew of one net that the ECO repair had buffered with a delay cell (334.5 ps at SS, limit 320 ps), which f4724e4 answers: built with it from ab-06's routed database on (run b0-08), b0 passed 22 layout, timing and equivalence checks of sign-off, `electrical`, `slack` (setup +10.0 ps, hold +4.0 ps), `clocks`, `routing`, `drc`, `lvs` and `rtl` among them, and the project's own checks; its `goals` were judged only across two partial runs and `frozen` not at all, since it needs a0's final database (runs/ab-06-two-revisions.rst).**
 Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
 build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
@@ -81,24 +81,29 @@ database, `slack` then passed with setup +13.0 ps and hold +4.3 ps), and
 `clocks` on the slew of 15 clock
 pins at TT (95.2 ps, limit 60 ps): one leaf of the return data's gated
 clock drives registers at the north end of bank 0's channel from a buffer
-south-west of bank 0's low macro.
+south-west of bank 0's low macro. From 54665f9 b0's tree step moves a leaf
+buffer that is over 60 um from a sink to its sinks, or splits its sinks
+between it and a second buffer (flow/cts.tcl, FAR LEAVES); in ab-06 it
+changed four leaves, and `clocks` passed.
 
-<img src="runs/b0_07_route.png" width="480" alt="routed layout of revision b0, run b0-07">
+<img src="runs/b0_08_route.png" width="480" alt="routed layout of revision b0, run b0-08">
 
-Routed layout of revision b0, run b0-07 (flow of 6f1a503, before the
-ECO change of c7f0c44), drawn as a0's above.
+Routed layout of revision b0 of the current RTL, run b0-08 (commit
+f4724e4, from the routed database of run ab-06, commit 54665f9), drawn as
+a0's above.
 
 ## Targets and results
 
-Revision a0, run a0-13 (commit 863fdab), judged by `signoff` with its own
-extraction and 5% derates, unless noted.
+Revision a0, run a0-13 (commit 863fdab, the RTL before 54665f9), judged by
+`signoff` with its own extraction and 5% derates, unless noted. The bench
+rows are of the current commit.
 
 | target | limit | measured | where |
 |---|---|---|---|
 | clock, slow corner | 1176 ps (850 MHz) | setup WNS +20.5 ps at SS (func); +166.0 ps at TT, +244.6 ps at FF | signoff `slack`, a0-13 |
 | hold, every corner | 0 ps | +4.5 ps at FF, +10.7 ps at TT, +17.3 ps at SS, both modes | signoff `slack`, a0-13 |
 | single-register loads | 1 per cycle | 1.0 cycle per op | bench `workload` |
-| four-register loads | 8 / REGS_PER_PASS cycles | 2.0 cycles at REGS_PER_PASS 4 | bench `workload` |
+| four-register loads | 8 / REGS_PER_PASS cycles | 2.0 cycles at REGS_PER_PASS 4, also with one load in four without an active byte | bench `workload`, `empty_rate` |
 | L1D return to VRF write | at most 7 cycles | 6 cycles, worst uncontended op | bench `workload` |
 | FFR update to next mask | 1 cycle | asserted on every bench run | bench |
 | size | about 50,000 cells | 67,366 at synthesis (macros aside), 75,126 placed after the ECO | signoff `size`, a0-13 |
@@ -115,8 +120,11 @@ extraction and 5% derates, unless noted.
 | coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-13 |
 | protocol models | no error or deadlock | both pass at two slots and two ports, the pipeline model also without its reductions; the pipeline model's first run found DR-21 | `make model`, `make model-full` |
 
-Revision b0, run b0-05 (commit 6964b59, on run ab-04's ECO-route
-database), judged by `signoff` as a0, unless noted:
+Revision b0, run b0-05 (commit 6964b59, the RTL before 54665f9, on run
+ab-04's ECO-route database), judged by `signoff` as a0, unless noted; run
+b0-08 (f4724e4, the current RTL, not signed off) measured setup +10.0 ps,
+hold +4.0 ps, clock pin slew 49.8 ps at TT, 76,974 cells and 111.2 mW
+(runs/ab-06-two-revisions.rst):
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -153,6 +161,7 @@ own checks, and ends with a line of passed and failed steps.
 | `make check-clock` | clock insertion and skew over every `clk` sink |
 | `make scan-sim-final`, `make check-cells-final` | the shift simulation and the cell check on the final layout |
 | `make test-route-gate` | the route gate holds a second stand-in route back until the first one's fourth pass, and a route sent after another (a0's, in `make signoff`) until that one's fourth pass or the end of its flow |
+| `make test-verdict` | the sign-off step of `make signoff` passes a SIGNOFF PASS run that exited 0 and fails SIGNOFF OPEN, PARTIAL, FAIL and ERROR, a missing verdict line or log and a non-zero exit |
 | `make test-route-fix` | the reader of the detailed route's violation report (used by the ECO's edge strips) reads a good report and stops on a stray line, a violation without a box and a missing report |
 | `make test-revision-table` | the table of both revisions' figures (`make revision-table RUN=.. COMMIT=..`, after `make signoff`) is written from stand-in inputs and stops when a figure is lost |
 | `make test-slots-overflow` | the intake's slot count check: quiet from random power-up, fires on two bad inputs |
@@ -200,44 +209,33 @@ copied into the repository.
 ## Open items
 
 - Release 1.0 needs one `make signoff` from a clean checkout that gives
-  SIGNOFF PASS for both revisions; none has. Run ab-04 (36eafbc) signed off
-  a0 and failed b0 on `routing` alone; b0 is signed off at 6964b59 only
-  from the fix stage on, on ab-04's ECO-route database (run b0-05). Run
-  ab-05 (82a10c2, whose flow and design are 6964b59's) ran on a machine of this kind
-  whose stages took 2.2 to 2.5 times as long as ab-04's. It rebuilt a0's
-  routes pass for pass, but a0's `signoff run` failed `rtl` (below); it
-  rebuilt b0's detailed route to ab-04's 11 violations and was stopped in
-  b0's fix stage, before b0's sign-off
-  (runs/ab-05-two-revisions.rst).
-  Such a run was expected to end at about 3 h 10 min on a machine as fast
-  as ab-04's and at about 7 h on one like ab-05's, over the about
-  six hours that the run is given. With b0's detailed route at 72 minutes
-  and its ECO route at 4 passes (b0-07), the estimate on a machine like
-  ab-05's is about 5 h 30 min, a0's route and sign-off then being the
-  longer branch; no whole run has shown it.
-- b0 as built from 6f1a503 is not signed off. In b0-07 one leaf of the
-  return data's gated clock (`clknet_4_15__leaf_u_return0.data_clk`, 10
-  sinks) is driven from a buffer at (33.9, 90.2) um, south-west of bank 0's
-  low macro, to registers up to (73.3, 134.7) um at the north end of bank
-  0's channel, and 15 clock pins reach 95.2 ps of slew at TT (limit 60 ps,
-  sign-off `clocks`). In ab-05's b0 the same register hung on a leaf
-  within 6 um of it. The tree step built the leaf so (its database shows
-  it as the final one does): the buffer sits at the low macro's south-west
-  corner, about 40 um west and 45 um south of its farthest sink, where the
-  legaliser would put a buffer placed over the macro. The tree step had
-  split the return data's gate into four by halving its registers' spread,
-  and the original gate kept a quarter with registers on both sides of the
-  macro; no change is made yet (runs/b0-06-channels.rst).
-- b0's detailed route in ab-05 spent about 70 minutes in passes on one
-  worker at a time and left 11 violations. Routed again with a report after
-  each pass (run b0-06), every violation from pass 5 on lay in the line
-  buffer's two channels, at the macros' mid-height, which the tree and its
-  hold buffers fill to 63%. From 6f1a503 b0's global placement keeps each
-  channel at most half usable; b0-07 (from ab-05's b0 power-grid database)
-  then routed to 0 in 9 passes and 72 minutes, and its setup WNS at SS in
-  the flow's final report rose to +15.5 ps (runs/b0-06-channels.rst). The
-  band south of the line buffer is 3 points fuller (57%). No whole `make
-  signoff` has run with it.
+  SIGNOFF PASS for both revisions; none has. The last whole runs: ab-04
+  (36eafbc) signed off a0 and failed b0 on `routing`; ab-05 (82a10c2) on a
+  machine 2.2 to 2.5 times slower failed a0's `rtl` inside the run and was
+  stopped in b0's fix stage (runs/ab-05-two-revisions.rst); ab-06 (54665f9,
+  the current RTL) was stopped after 3 h 15 min in a0's detailed route
+  (runs/ab-06-two-revisions.rst).
+- a0's detailed route of the current RTL did not converge in ab-06: 33,855
+  violations after pass 0, 1,545 after pass 4, 282 after pass 16 and 1,712
+  after pass 17, where a0's routes of the earlier RTL reached 0 after pass
+  16 (ab-04). No per-pass report was written, so where they lie is not
+  known. a0's flow keeps the rules of its signed-off layouts (its global
+  placement does not hold the line buffer's channels half usable, its tree
+  keeps the old macro tap rule and no far-leaf rule, its ECO repair reads
+  the SDC before the parasitics and frees the delay cells before its slew
+  repair); they were kept so that that layout would rebuild unchanged,
+  which the RTL change ends anyway. b0's forms of these rules are the first
+  candidates for a0.
+- b0 at 54665f9 is not signed off: in ab-06 its `electrical` check failed on
+  one net, `wire13557` (an HB1xp67 delay cell that the ECO repair's slew
+  repair placed on a 52 um wire) to `_107523_/C`, 334.5 ps of slew at SS
+  (limit 320 ps); `clocks` (49.8 ps at TT) and `slack` (setup +10.0 ps,
+  hold +3.9 ps) passed. f4724e4 frees the delay cells only after that
+  repair, for b0; run b0-08 built b0 so from ab-06's routed database and
+  passed `electrical` and every other layout and timing check that was run,
+  but `goals` was judged only across two partial runs (the bench left out
+  of one) and `frozen`, `rebuilt` and the floorplan comparison with a0 were
+  not run, since a0 has no final database at the current RTL.
 - In ab-05 a0's `rtl` check failed on a layout whose synthesis and routes
   repeated those of ab-01, ab-02 and ab-04, where it passed: two registers
   of the RTL, `u_issue.register_count[0]` and `u_issue.line_address[0]`,
@@ -249,15 +247,14 @@ copied into the repository.
   its comparison of the RTL as written after about 45 minutes and went on
   with the RTL read optimised and ABC at 100 conflicts instead of 3,000.
   From 6cdf8b4 the configuration sets `patience = 3`, every tool's time-out
-  three times its default; no whole run has shown whether that is enough
-  (runs/ab-05-two-revisions.rst, runs/b0-06-channels.rst).
-- a0's ECO repair and final report still read the SDC before the extracted
-  parasitics, so its port budgets count from a register chosen on estimated
-  ones; b0 reads them the other way from c7f0c44, since that order left
-  b0-07 with hold misses at input ports (-4.9 ps at FF) that the flow did not
-  see. a0's signed-off layout passes sign-off's hold items, and a0 keeps the
-  order so that it rebuilds unchanged (runs/b0-06-channels.rst).
-- b0's setup margin is +0.8 ps at SS in sign-off (a0: +20.5 ps).
+  three times its default; no whole run has yet reached a0's sign-off with
+  it (runs/ab-05-two-revisions.rst, runs/b0-06-channels.rst).
+- b0's detailed route in ab-05 spent about 70 minutes in passes on one
+  worker at a time and left 11 violations, every one from pass 5 on in the
+  line buffer's two channels (run b0-06). With b0's channels kept at most
+  half usable in global placement (6f1a503) it routed to 0 in 9 passes
+  (b0-07) and, in ab-06, in 8 passes and 34 minutes; the band south of the
+  line buffer is then 3 points fuller (57%, b0-07).
 - The fix stage's strips answer violations between a net and a supply
   shape; a route that leaves violations of another kind (ab-02's b0: a V4
   cut spacing and an M5 short) gets only its nets routed again, which did
@@ -275,7 +272,7 @@ copied into the repository.
   model` and CI for its time (doc/models.rst).
 - In a0's bench an unexpected VRF write with no load in flight makes the
   run spin until the tool's time-out, which fails it without a BENCH FAIL
-  line. b0's bench ends the run there; a0's bench is frozen.
+  line. b0's bench ends the run there; a0's bench has not taken that change.
 - Two mutants survive, in both revisions. Survivor 6 (the reset of the first-fault keep mask)
   shows only on `l1d_req0_mask` while its valid is low, after a core reset
   that follows a first-fault op with a straddling element, until the next op
