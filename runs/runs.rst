@@ -249,7 +249,7 @@ assertions only.
 
    * - b0-04 ECO on ab-02's routed b0 database
      - 35aa399
-     - ECO route pass 53, stopped by the landing
+     - ECO route pass 53, stopped there
      - +1.8 (flow, after repair)
      - 0.0
      - +5.0 (FF, flow)
