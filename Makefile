@@ -17,6 +17,42 @@ scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
 
+# LAYOUT RULES OF BOTH REVISIONS
+# Each rule came from a b0 run and is kept by a0 too since 54665f9's RTL,
+# whose a0 layout is new anyway: with a0's earlier placement, tree and ECO
+# rules, run ab-06's a0 detailed route did not converge (282 violations
+# after pass 16, 1,712 after pass 17, each pass about 8 minutes on one
+# worker, as b0's route spent them in the line buffer channels in run
+# ab-05).
+
+# A macro tap changes nets in the tree step only for a predicted gain of more
+# than 10 ps over its measured arrival (flow/cts.tcl, MACRO TAPS).
+export TAP_MOVE_MARGIN = 10
+
+# Global placement keeps each line buffer channel (between a bank's two
+# macros) at most 50% usable (flow/place.tcl, LINE BUFFER CHANNELS). With
+# the channels full, b0's detailed route spent about 70 minutes in passes on
+# one worker there and left 11 violations in them (run ab-05).
+export CHANNEL_MAX_DENSITY = 50
+
+# The tree step moves or splits a leaf buffer that is more than 60 um from
+# one of its sinks (flow/cts.tcl, FAR LEAVES). In run b0-07 one leaf of
+# u_return0's data gate sat at a corner of bank 0's low macro, 40 to 45 um
+# from its sinks in the bank's channel, and its clock pins saw 95 ps of slew
+# at TT.
+export LEAF_SPLIT_UM = 60
+
+# The ECO repair frees the kit's delay cells only after its slew and
+# capacitance repair (flow/eco.tcl, DELAY_CELLS_HOLD_ONLY): in run ab-06 it
+# buffered a long wire of b0 with a delay cell, 14.5 ps over the slew limit
+# at SS.
+export DELAY_CELLS_HOLD_ONLY = 1
+
+# The ECO repair and final report read the extracted parasitics before the
+# constraints, so that the port budgets count from the register that sign-off
+# counts from (flow/corners.tcl, read_constraints_and_parasitics).
+export PARASITICS_FIRST = 1
+
 ifeq ($(REV),a0)
 SOURCES =
 RTL_DIR = rtl
@@ -42,35 +78,6 @@ export FROZEN_DB
 
 # b0's own target: at most 48% base utilization in a0's outline
 export BASE_UTILIZATION_MAX = 0.48
-
-# A macro tap changes nets in the tree step only for a predicted gain of more
-# than 10 ps over its measured arrival (flow/cts.tcl, MACRO TAPS). a0's tree
-# is built without it, so that a0's signed-off layout rebuilds unchanged.
-export TAP_MOVE_MARGIN = 10
-
-# b0's global placement keeps each line buffer channel (between a bank's two
-# macros) at most 50% usable (flow/place.tcl, LINE BUFFER CHANNELS). With
-# the channels as full as a0's, b0's detailed route spent about 70 minutes
-# in passes on one worker there and left 11 violations in them (run ab-05).
-# a0 is placed as before, so that its signed-off layout rebuilds unchanged.
-export CHANNEL_MAX_DENSITY = 50
-
-# b0's tree step moves or splits a leaf buffer that is more than 60 um from
-# one of its sinks (flow/cts.tcl, FAR LEAVES). In run b0-07 one leaf of
-# u_return0's data gate sat at a corner of bank 0's low macro, 40 to 45 um
-# from its sinks in the bank's channel, and its clock pins saw 95 ps of slew
-# at TT. a0's tree is built as before.
-export LEAF_SPLIT_UM = 60
-
-# b0's ECO repair frees the kit's delay cells only after its slew and
-# capacitance repair (flow/eco.tcl, DELAY_CELLS_HOLD_ONLY): in run ab-06 it
-# buffered a long wire with a delay cell, 14.5 ps over the slew limit at SS.
-export DELAY_CELLS_HOLD_ONLY = 1
-
-# b0's ECO repair and final report read the extracted parasitics before the
-# constraints, so that the port budgets count from the register that sign-off
-# counts from (flow/corners.tcl, read_constraints_and_parasitics).
-export PARASITICS_FIRST = 1
 
 $(SOURCES): eco/apply.sh $(wildcard eco/$(REV)/*.patch) $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv)
 	eco/apply.sh $(REV) $(SOURCE_DIR)

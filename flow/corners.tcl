@@ -64,11 +64,10 @@ proc read_constraints {mode} {
 # The constraints and the extracted parasitics of both corners. The port
 # budgets count from the clock pin of a register whose arrival is nearest the
 # mean (at_mean_arrival, read with the SDC), so the parasitics that the pin is
-# chosen with matter: with PARASITICS_FIRST set (b0), the SPEF is read first,
+# chosen with matter: with PARASITICS_FIRST set (both revisions), the SPEF is read first,
 # as sign-off chooses its pin from the final parasitics. Read the other way
 # on b0-07's final database, the pin was another register's and the worst
-# hold slack at FF +4.85 ps where sign-off measured -4.9 ps. a0 keeps the
-# order of its signed-off layout.
+# hold slack at FF +4.85 ps where sign-off measured -4.9 ps.
 proc read_constraints_and_parasitics {mode spef} {
   if {[info exists ::env(PARASITICS_FIRST)]} {
     read_spef -corner slow $spef

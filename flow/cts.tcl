@@ -200,8 +200,7 @@ if {$step eq "tree"} {
   # and a second buffer of its size, on the same input net, drives the
   # other from its centre. The builder's dummy loads (buffers with no
   # output net) count as sinks. Up to three passes, until no leaf is over
-  # the limit. a0's tree is built without it, so that its signed-off layout
-  # rebuilds unchanged.
+  # the limit. Both revisions set it (Makefile, LEAF_SPLIT_UM).
   proc leaf_centre {sinks} {
     set sx 0.0
     set sy 0.0

@@ -133,12 +133,11 @@ if {$step eq "repair"} {
   global_route -start_incremental
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
-  # With DELAY_CELLS_HOLD_ONLY set (b0), the delay cells are freed only
+  # With DELAY_CELLS_HOLD_ONLY set (both revisions), the delay cells are freed only
   # after the slew and capacitance repair, so that they serve hold repair
   # alone: in run ab-06 b0's repair buffered a 52 um wire with an
   # HB1xp67 (wire13557), whose pin at the far end reached 334.5 ps of slew
-  # at SS in the final report and in sign-off (limit 320 ps). a0's repair
-  # frees them first, as in its signed-off layouts.
+  # at SS in the final report and in sign-off (limit 320 ps).
   if {![info exists ::env(DELAY_CELLS_HOLD_ONLY)]} {
     unset_dont_use $delay_cells
   }

@@ -19,7 +19,7 @@ if {$step eq "global"} {
 
   # LINE BUFFER CHANNELS
   # Each bank's two macros face each other across a 20 um channel that
-  # opens only to the south. With CHANNEL_MAX_DENSITY set (b0), the placer
+  # opens only to the south. With CHANNEL_MAX_DENSITY set (both revisions), the placer
   # keeps each channel at most that percentage usable, through a partial
   # blockage that lives only for this placement: the legaliser would take a
   # partial blockage as a hard one.

@@ -23,9 +23,9 @@
 # ROUTE_GATE_AFTER (a log file) makes this route wait, before it takes the
 # lock, until that route has logged the start of its fourth pass, or until
 # the file ROUTE_GATE_AFTER_END is there (the other route's flow has ended,
-# whether or not it routed). make signoff sends b0's route first this way:
-# it is the longer of the two and ends the run, and a0's route is not on the
-# run's critical path. The wait comes before the lock, so that the route
+# whether or not it routed). make signoff sends a0's route first this way:
+# every later revision is judged only after a0's flow, so a0's route is on
+# the run's critical path. The wait comes before the lock, so that the route
 # waited for can take it.
 set -uo pipefail
 

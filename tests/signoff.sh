@@ -7,9 +7,10 @@
 # Both revisions are built side by side. A detailed route or ECO route
 # starts only while no other route is in its first three passes, where its
 # memory peaks (flow/route_gate.sh, flow/backend.mk); every other stage runs
-# beside them. b0's detailed route goes first: a0's waits for b0's fourth
-# pass (or the end of b0's flow), since b0's route is the longer and ends
-# the run. Thread counts are fixed per revision, since results repeat
+# beside them. a0's detailed route goes first: b0's waits for a0's fourth
+# pass (or the end of a0's flow), since every later revision is judged only
+# after a0's flow has ended, so a0's flow is the run's critical path (in run
+# ab-06, with b0's route first, a0's route waited 40 minutes). Thread counts are fixed per revision, since results repeat
 # exactly only at a given count:
 #   A0_THREADS    every stage of a0 (12)
 #   B0_THREADS    b0's stages up to global route (3)
@@ -68,8 +69,8 @@ config_of() {
 flow() {
   local rev="$1"
   local order=()
-  if [ "$rev" = a0 ] && [[ " $revs " == *" b0 "* ]]; then
-    order=(ROUTE_GATE_AFTER="$PWD/build/vlsu_b0/6_4_0_droute.log" ROUTE_GATE_AFTER_END="$PWD/build/signoff-logs-b0/flow.end")
+  if [ "$rev" != a0 ] && [[ " $revs " == *" a0 "* ]]; then
+    order=(ROUTE_GATE_AFTER="$PWD/build/vlsu_a0/6_4_0_droute.log" ROUTE_GATE_AFTER_END="$PWD/build/signoff-logs-a0/flow.end")
   fi
   step "$rev" flow env "${order[@]}" make REV="$rev" BUILD_DIR="build/vlsu_$rev" THREADS="$(threads_of "$rev")" ROUTE_THREADS="$route_threads" gds
   touch "build/signoff-logs-$rev/flow.end"
