@@ -310,6 +310,6 @@ design. None needed a design change.
        and global route after repair overflowed by 40 there (run b0-02).
      - major for b0
      - A macro tap moves only for a predicted gain of more than 10 ps over
-       its measured arrival (b0 only; a0 keeps its signed-off tree).
+       its measured arrival (b0 first; both revisions from 1e5c90d).
      - run b0-03 (every macro within 285 to 302 ps, overflow 0); b0's first
        whole run
