@@ -99,24 +99,25 @@ capture points against the block's insertion delay:
    * - figure
      - a0
      - source
-   * - mean arrival at the registers, SS / TT / FF
-     - 280.6 / 221.3 / 190.6 ps
-     - sign-off timing, run a0-13
+   * - mean arrival at the port registers, SS / TT / FF
+     - 266.4 / 210.9 / 182.2 ps
+     - sign-off ``clocks``, run ab-07
    * - earliest to latest sink, SS, macros included
-     - 280.8 to 341.3 ps
-     - ``make check-clock``, run a0-13
+     - 250.9 to 318.5 ps
+     - ``make check-clock``, run ab-07
    * - skew over every sink
-     - 60.5 ps
-     - ``make check-clock``, run a0-13
+     - 67.6 ps
+     - ``make check-clock``, run ab-07
 
 The two sources time the tree separately (sign-off with its own extraction,
 the clock check with the flow's), so their figures differ by a few ps. The
 port budgets below count from the sign-off's mean arrival at the registers,
 so a core-side register clocked at that arrival sees exactly the budget.
 b0's tree is built again for its own registers and has its own figures: on
-its final database (run b0-05) the clock check reads 261.4 to 326.4 ps from
+its final database (run ab-07) the clock check reads 255.4 to 314.2 ps from
 the earliest to the latest of its 9,827 ``clk`` sinks at SS, macros
-included, and 65.0 ps of skew. ``pclk``
+included, and 58.8 ps of skew, and sign-off's mean arrival at the port
+registers is 267.1 / 211.6 / 183.0 ps at SS / TT / FF. ``pclk``
 has a small tree of its own. The two clocks are asynchronous.
 
 Power
@@ -221,16 +222,10 @@ Revisions
 Open items
 ----------
 
-- The RTL changed at 54665f9 (a load with no active byte keeps the pacing
-  rule). Revision a0 was signed off at commit 863fdab (run a0-13, SIGNOFF
-  PASS) and again at 34fc657, cc58c29 and 36eafbc, and revision b0 at
-  6964b59 (run b0-05, from the fix stage on, on run ab-04's ECO-route
-  database), all of the earlier RTL; the views described here were written
-  from a0-13's final database. Neither revision is signed off at the
-  current RTL, and release 1.0 is not declared. Run ab-06 (54665f9) was
-  stopped in a0's detailed route, which did not converge; b0's layout from
-  it passed sign-off's ``clocks`` and ``slack`` and failed ``electrical`` on
-  one net, which f4724e4 answers (run b0-08, runs/ab-06-two-revisions.rst).
-  b0's pins, outline and macros are a0's in every build.
+- Both revisions were signed off at commit 1e5c90d by one ``make
+  signoff`` (run ab-07, SIGNOFF PASS for each), which is release 1.0. The
+  committed abstract and pin order equal the ones that this run wrote from
+  a0's final database (sign-off's ``rebuilt`` check), and b0's pins,
+  outline and macros are a0's (``frozen`` and the floorplan comparison).
 - The SRAM macros are the kit's abstract models with a typical view only, so
   every figure that rests on their timing or power is an estimate.

@@ -367,6 +367,26 @@ assertions only.
      - 0 after 6 ECO-route passes (router)
      - 76,974 cells
 
+   * - ab-07 a0, seventh make signoff of both revisions, b0's layout rules for both
+     - 1e5c90d
+     - GDS; signoff run: SIGNOFF PASS (29 passed)
+     - +30.8 (signoff)
+     - 0.0
+     - +4.7 (FF, signoff)
+     - 0
+     - 0 after 8 detailed-route passes (28 min) and 5 ECO-route passes
+     - 73,980 cells
+
+   * - ab-07 b0, same run
+     - 1e5c90d
+     - GDS; signoff run: SIGNOFF PASS (30 passed); release 1.0
+     - +10.0 (signoff)
+     - 0.0
+     - +4.0 (FF, signoff)
+     - 0
+     - 0 after 8 detailed-route passes (32 min) and 6 ECO-route passes
+     - 76,974 cells
+
 Records: `a0-01 synthesis <a0-01-synthesis.rst>`_,
 `a0-02 placement <a0-02-placement.rst>`_,
 `a0-03 clock tree and global route <a0-03-clock-route.rst>`_,
@@ -393,5 +413,6 @@ a0's rtl check failed, stopped in b0's fix stage <ab-05-two-revisions.rst>`_,
 `b0-06 and b0-07 b0's detailed route in the line buffer's channels
 <b0-06-channels.rst>`_, `ab-06 the sixth, stopped in a0's
 detailed route, and b0-08 b0's ECO from its routed database
-<ab-06-two-revisions.rst>`_, and `the table of
+<ab-06-two-revisions.rst>`_, `ab-07 the seventh, SIGNOFF PASS for both
+revisions in one run, release 1.0 <ab-07-two-revisions.rst>`_, and `the table of
 both revisions' figures <revisions.rst>`_.

@@ -9,136 +9,89 @@ ASAP7 with ten SRAM macros, timed at 850 MHz at the slow corner (SS, 0.63 V,
 100 C). Revision a0 is built here; revision b0 (quadword elements) follows as a
 patch set.
 
-<img src="runs/a0_13_route.png" width="480" alt="routed layout of revision a0">
+<img src="runs/ab_07_a0_route.png" width="480" alt="routed layout of revision a0">
 
-Routed layout of revision a0, run a0-13 (commit 863fdab): M5 (blue) and M6
+Routed layout of revision a0, run ab-07 (commit 1e5c90d): M5 (blue) and M6
 (green) routing, clock buffers and gates in red, the line buffer and micro-op
 table macros along the north edge with their pins on M4, the result buffers in
 the south corners.
 
-**Status: the RTL changed at 54665f9 (a load with no active byte now keeps the pacing rule, so four-register streams hold their two cycles per op), so the sign-offs of revision a0 (commit 863fdab, and again at 34fc657, cc58c29 and 36eafbc) and of revision b0 (commit 6964b59, from its fix stage on, on run ab-04's ECO-route database) are of the earlier RTL, and neither revision is signed off at the current one. Release 1.0 is not declared. Run ab-06 (54665f9), the first `make signoff` of the new RTL, was stopped in a0's detailed route, which did not converge (282 violations after pass 16, 1,712 after pass 17). b0's flow ended; on its final database sign-off's `clocks` passed (clock pin slew 49.8 ps at TT, limit 60 ps, where b0-07 had 95.2 ps) and `slack` passed (setup +10.0 ps, hold +3.9 ps), and `electrical` failed on the slew of one net that the ECO repair had buffered with a delay cell (334.5 ps at SS, limit 320 ps), which f4724e4 answers: built with it from ab-06's routed database on (run b0-08), b0 passed 22 layout, timing and equivalence checks of sign-off, `electrical`, `slack` (setup +10.0 ps, hold +4.0 ps), `clocks`, `routing`, `drc`, `lvs` and `rtl` among them, and the project's own checks; its `goals` were judged only across two partial runs and `frozen` not at all, since it needs a0's final database (runs/ab-06-two-revisions.rst).**
-Run a0-13 took commit 863fdab by one `make signoff` (`REVS=a0`) from an empty
-build folder with no restart, in 4 h 24 min, and gave `SIGNOFF PASS vlsu-a0:
-28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-with an empty pending list. The project's own checks passed on its final
-database: scan shift through all nine chains, the four-state run, the cell
-check and the clock check (runs/a0-13-signoff.rst). The RTL was frozen at
-commit 152a04d; two later changes had reasons: 1648520 for the sign-off `rtl`
-check, and 76537ea for a data fault that the pipeline model found (DR-21).
+**Status: both revisions are signed off at the current RTL, and this is release 1.0. Run ab-07, one `make signoff` of commit 1e5c90d from a clean checkout and an empty build folder, ended in 2 h 23 min with `SIGNOFF PASS vlsu-a0: 29 passed; not applicable: frozen, antenna, levels, faults, record` and `SIGNOFF PASS vlsu-b0: 30 passed; not applicable: antenna, levels, faults, record`, with an empty pending list, and every own check of both passed (scan shift, four-state run, cells, clock, and for b0 the floorplan comparison with a0) (runs/ab-07-two-revisions.rst).**
 
-The commits after 863fdab change what a0's build runs only in its schedule
-(the route gate in place of the route lock, and the thread counts of b0's
-stages) and add the hand-off views and the `rebuilt` check. Run ab-01, the
-first `make signoff` of both revisions (commit 34fc657), rebuilt a0 to the
-same final layout as a0-13: the final DEF (its date line aside) and netlist
-are identical, and the abstract and pin order that it wrote equal the
-committed ones. Its `signoff run` gave `SIGNOFF PASS vlsu-a0: 29 passed; not
-applicable: frozen, antenna, levels, faults, record`, with `rebuilt` passed,
-and the own checks passed. Run ab-02 (commit cc58c29) did the same again:
-the same layout and the same verdict (runs/ab-02-two-revisions.rst).
+The RTL was frozen at commit 152a04d. Three later changes had reasons:
+1648520 for the sign-off `rtl` check, 76537ea for a data fault that the
+pipeline model found (DR-21), and 54665f9 for a four-register stream that
+fell behind the specification's rate when one load in four had no active
+byte (bench `empty_rate`). Revision b0 (quadword elements, DR-27 to DR-33)
+is written as patches in `eco/b0` and is built on a0's frozen floorplan.
+Earlier sign-offs were of the RTL before 54665f9: a0 in runs a0-13 and
+ab-01, ab-02 and ab-04 (the same layout each time), b0 in run b0-05.
 
-Run ab-04 (commit 36eafbc), the fourth `make signoff` of both revisions,
-on a new machine of the same kind, ended in 3 h 26 min: a0's routes took
-the same passes as before, every figure that sign-off records came out
-unchanged, and it gave `SIGNOFF PASS vlsu-a0: 29 passed; not applicable:
-frozen, antenna, levels, faults, record`, with the own checks passed.
+With the RTL of 54665f9, a0's detailed route did not converge in run ab-06
+(282 violations after pass 16, 1,712 after pass 17, each late pass on one
+worker). a0 had kept the layout rules of its earlier signed-off layout,
+where b0 had gained five from its own runs: line buffer channels at most
+half usable in global placement (b0-06, b0-07), far leaves moved or split
+in the tree step, a 10 ps macro tap margin, the kit's delay cells freed only
+after the ECO's slew repair (ab-06, b0-08), and the extracted parasitics
+read before the constraints in the ECO. From 1e5c90d both revisions use
+all five, and in ab-07 a0 routed to 0 violations in 8 passes (28 minutes),
+with setup WNS +30.8 ps at SS. b0's layout in ab-07 is identical to that of
+run b0-08.
 
-Revision b0 (quadword elements) is specified, reviewed (DR-27 to DR-33),
-written as patches in `eco/b0`, and passes its function checks in CI. It fits
-a0's outline at 45.7% base utilization, routes globally with 0 overflow with
-the tree step's tap margin (8fb5933, b0 only), and is built on a0's frozen
-floorplan. In ab-04 its detailed route (25 passes, 72 min) ended at 11
-violations, its ECO route at 3, and the fix stage of 30ce57c left the same
-3: M3 spacings of 3 nm between two nets and the M3 pads of VDD via stacks
-under M5 straps, in a column east of bank 0 where half of the M3 tracks
-pass such pads. b0's `signoff run` in ab-04 passed every check but
-`routing`. From 6964b59 the fix stage blocks, for its routes, every track
-that passes a supply shape closer than the minimum spacing near such a
-violation; built from that stage on, on ab-04's ECO-route database (run
-b0-05), b0's fix route ended at 0 violations after 17 passes and gave
-`SIGNOFF PASS vlsu-b0: 30 passed; not applicable: antenna, levels, faults,
-record`, with the own checks and the floorplan comparison with a0 passed
-(runs/ab-04-two-revisions.rst). Both revisions' figures are in one table,
-runs/revisions.rst.
+<img src="runs/b0_08_route.png" width="480" alt="routed layout of revision b0">
 
-<img src="runs/b0_05_route.png" width="480" alt="routed layout of revision b0">
-
-Routed layout of revision b0, run b0-05 (commit 6964b59), drawn as a0's
-above.
-
-Runs b0-06 and b0-07 (runs/b0-06-channels.rst) found where b0's detailed
-route spent its time: routed again with a report after each pass, every
-violation of ab-05's b0 from pass 5 on, and every pass that ran on one
-worker, lay in the line buffer's two 20 um channels, which the tree and its
-hold buffers fill to 63%. With each channel at most half usable during
-global placement (6f1a503, b0 only), b0-07's channels held 25% after
-global placement and 36% after the tree, and it routed to 0 violations in 9 passes and 72 minutes, and its ECO
-route took 4 passes. Its sign-off then failed `slack` on hold at input ports
-(-4.9 ps at FF), which the flow had not seen because it chose the port
-budgets' reference register before reading the extracted parasitics
-(c7f0c44 reads them first for b0; on b0-07 taken again from its routed
-database, `slack` then passed with setup +13.0 ps and hold +4.3 ps), and
-`clocks` on the slew of 15 clock
-pins at TT (95.2 ps, limit 60 ps): one leaf of the return data's gated
-clock drives registers at the north end of bank 0's channel from a buffer
-south-west of bank 0's low macro. From 54665f9 b0's tree step moves a leaf
-buffer that is over 60 um from a sink to its sinks, or splits its sinks
-between it and a second buffer (flow/cts.tcl, FAR LEAVES); in ab-06 it
-changed four leaves, and `clocks` passed.
-
-<img src="runs/b0_08_route.png" width="480" alt="routed layout of revision b0, run b0-08">
-
-Routed layout of revision b0 of the current RTL, run b0-08 (commit
-f4724e4, from the routed database of run ab-06, commit 54665f9), drawn as
-a0's above.
+Routed layout of revision b0, run b0-08 (commit f4724e4, from the routed
+database of run ab-06), drawn as a0's above; run ab-07 drew the same
+picture from the same layout.
 
 ## Targets and results
 
-Revision a0, run a0-13 (commit 863fdab, the RTL before 54665f9), judged by
-`signoff` with its own extraction and 5% derates, unless noted. The bench
-rows are of the current commit.
+Both revisions from run ab-07 (commit 1e5c90d), judged by `signoff` with its
+own extraction and 5% derates, unless noted. runs/revisions.rst has both
+revisions' figures side by side. Paths through the SRAM macros, power and IR
+drop rest on the kit's typical-only macro models and are estimates.
+
+Revision a0:
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock, slow corner | 1176 ps (850 MHz) | setup WNS +20.5 ps at SS (func); +166.0 ps at TT, +244.6 ps at FF | signoff `slack`, a0-13 |
-| hold, every corner | 0 ps | +4.5 ps at FF, +10.7 ps at TT, +17.3 ps at SS, both modes | signoff `slack`, a0-13 |
+| clock, slow corner | 1176 ps (850 MHz) | setup WNS +30.8 ps at SS (func); +186.5 ps at TT, +260.5 ps at FF | signoff `slack` |
+| hold, every corner | 0 ps | +4.7 ps at FF, +9.9 ps at TT, +17.4 ps at SS, both modes | signoff `slack` |
 | single-register loads | 1 per cycle | 1.0 cycle per op | bench `workload` |
 | four-register loads | 8 / REGS_PER_PASS cycles | 2.0 cycles at REGS_PER_PASS 4, also with one load in four without an active byte | bench `workload`, `empty_rate` |
 | L1D return to VRF write | at most 7 cycles | 6 cycles, worst uncontended op | bench `workload` |
 | FFR update to next mask | 1 cycle | asserted on every bench run | bench |
-| size | about 50,000 cells | 67,366 at synthesis (macros aside), 75,126 placed after the ECO | signoff `size`, a0-13 |
-| die area | at most 31,294 um2 | 31,293 um2 (221.184 x 141.48 um, fixed at RTL freeze) | doc/plan.rst |
-| base utilization | 44% | 44.0% at freeze, 44.5% for the current netlist | doc/plan.rst |
-| SLVT share | at most 25% of cells | 1.8% | `check_cells.tcl`, a0-13 |
-| clock insertion, skew | 350 ps, 80 ps | 341.3 ps; skew 60.5 ps over every clk sink, macros included, with extracted parasitics | `check_clock.tcl`, a0-13 |
-| clock pin slew | 60 ps at TT | 47.2 ps, worst of 9,866 register clock pins | signoff `clocks`, a0-13 |
-| slew, capacitance, fanout | Liberty's limits | no violation at any corner in either mode | signoff `electrical`, a0-13 |
-| routing | no overflow, no violations | global route overflow 0; detailed route and ECO route 0 violations; signoff `routing` and `drc` pass | a0-13 |
-| static IR drop | 3% per rail | 1.22% VDD, 1.35% VSS, at a payload macro | signoff `ir`, a0-13 |
-| power | none set | 113.1 mW, workload test at TT (77.6 mW in the macros) | signoff `power`, a0-13 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, a0-13 |
-| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage`, a0-13 |
+| size | about 50,000 cells | 66,826 at synthesis (macros aside), 73,980 placed after the ECO | signoff `size`, `check_cells.tcl` |
+| die area | at most 31,294 um2 | 31,293 um2 (221.184 x 141.48 um, fixed at RTL freeze) | signoff `goals`, doc/plan.rst |
+| base utilization | 44% | 44.0% at freeze, 44.5% for the current netlist | doc/plan.rst, `check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 1.56% | `check_cells.tcl` |
+| clock insertion, skew | 350 ps, 80 ps | 318.5 ps; skew 67.6 ps over every clk sink, macros included, with extracted parasitics | `check_clock.tcl` |
+| clock pin slew | 60 ps at TT | 50.9 ps, worst of 9,866 register clock pins | signoff `clocks` |
+| slew, capacitance, fanout | Liberty's limits | no violation at any corner in either mode | signoff `electrical` |
+| routing | no overflow, no violations | global route overflow 0; detailed route and ECO route 0 violations; signoff `routing` and `drc` pass | ab-07 |
+| static IR drop | 3% per rail | 1.29% VDD, 1.35% VSS | signoff `ir` |
+| power | none set | 110.9 mW, workload test at TT | signoff `power` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants` |
+| coverage | 90% lines and branches | 98.8% and 98.9% | signoff `coverage` |
 | protocol models | no error or deadlock | both pass at two slots and two ports, the pipeline model also without its reductions; the pipeline model's first run found DR-21 | `make model`, `make model-full` |
 
-Revision b0, run b0-05 (commit 6964b59, the RTL before 54665f9, on run
-ab-04's ECO-route database), judged by `signoff` as a0, unless noted; run
-b0-08 (f4724e4, the current RTL, not signed off) measured setup +10.0 ps,
-hold +4.0 ps, clock pin slew 49.8 ps at TT, 76,974 cells and 111.2 mW
-(runs/ab-06-two-revisions.rst):
+Revision b0, where it differs from a0:
 
 | target | limit | measured | where |
 |---|---|---|---|
-| clock, slow corner | 1176 ps (850 MHz) | setup WNS +0.8 ps at SS (func); +167.3 ps at TT, +249.8 ps at FF | signoff `slack`, b0-05 |
-| hold, every corner | 0 ps | +3.0 ps at FF | signoff `slack`, b0-05 |
+| clock, slow corner | 1176 ps (850 MHz) | setup WNS +10.0 ps at SS (func); +164.2 ps at TT, +240.2 ps at FF | signoff `slack` |
+| hold, every corner | 0 ps | +4.0 ps at FF, +9.5 ps at TT, +17.1 ps at SS, both modes | signoff `slack` |
 | quadword loads and replicates | as a0 | 1.0 cycle per single-register op or replicate, 2.0 per four-register 16-byte load, 6 cycles return to write | bench `quad_workload` |
-| size | about 50,000 cells | 69,294 at synthesis, 76,317 placed | signoff `size`, b0-05 |
-| base utilization | about 48%, at most 48% | 45.7% (8,285 um2, +2.7% over a0) | `check_floorplan.tcl`, b0-01 |
-| pins, outline, macros | a0's | copied from a0's database; `frozen` passes; the floorplan comparison of both final databases is empty | signoff `frozen`, `make compare-floorplan`, b0-05 |
-| SLVT share | at most 25% of cells | 1.77% | `check_cells.tcl`, b0-05 |
-| clock insertion, skew | 350 ps, 80 ps | 326.4 ps; skew 65.0 ps | `check_clock.tcl`, b0-05 |
-| routing | no overflow, no violations | global route overflow 0; fix route 0 violations; signoff `routing` and `drc` pass | b0-05 |
-| power | none set | 113.3 mW | signoff `power`, b0-05 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants`, b0 |
+| size | about 50,000 cells | 69,687 at synthesis, 76,974 placed after the ECO | signoff `size`, `check_cells.tcl` |
+| base utilization | about 48%, at most 48% | 45.9% | `check_floorplan.tcl` |
+| pins, outline, macros | a0's | copied from a0's database; `frozen` passes; the floorplan comparison of both final databases is empty | signoff `frozen`, `make compare-floorplan` |
+| SLVT share | at most 25% of cells | 1.48% | `check_cells.tcl` |
+| clock insertion, skew | 350 ps, 80 ps | 314.2 ps; skew 58.8 ps | `check_clock.tcl` |
+| clock pin slew | 60 ps at TT | 49.8 ps, worst of 9,868 | signoff `clocks` |
+| static IR drop | 3% per rail | 1.30% VDD, 1.48% VSS | signoff `ir` |
+| power | none set | 111.2 mW | signoff `power` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants` |
 
 ## Building and testing
 
@@ -160,14 +113,14 @@ own checks, and ends with a line of passed and failed steps.
 | `make scan-sim` | shift simulation through all nine chains of the stitched netlist |
 | `make check-clock` | clock insertion and skew over every `clk` sink |
 | `make scan-sim-final`, `make check-cells-final` | the shift simulation and the cell check on the final layout |
-| `make test-route-gate` | the route gate holds a second stand-in route back until the first one's fourth pass, and a route sent after another (a0's, in `make signoff`) until that one's fourth pass or the end of its flow |
+| `make test-route-gate` | the route gate holds a second stand-in route back until the first one's fourth pass, and a route sent after another (b0's, in `make signoff`) until that one's fourth pass or the end of its flow |
 | `make test-verdict` | the sign-off step of `make signoff` passes a SIGNOFF PASS run that exited 0 and fails SIGNOFF OPEN, PARTIAL, FAIL and ERROR, a missing verdict line or log and a non-zero exit |
 | `make test-route-fix` | the reader of the detailed route's violation report (used by the ECO's edge strips) reads a good report and stops on a stray line, a violation without a box and a missing report |
 | `make test-revision-table` | the table of both revisions' figures (`make revision-table RUN=.. COMMIT=..`, after `make signoff`) is written from stand-in inputs and stops when a figure is lost |
 | `make test-slots-overflow` | the intake's slot count check: quiet from random power-up, fires on two bad inputs |
 | `make model`, `make test-model` | the two Murphi protocol models (doc/models.rst), and broken variants that they must reject; outside CI |
 | `make model-full` | the pipeline model with every op shape and input pauses, four hours at most; outside CI |
-| `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side; a detailed or ECO route starts only while no other is in its first three passes, and b0's detailed route goes before a0's), the hand-off views of each, then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
+| `make signoff` | both revisions from RTL to GDS from an empty build folder (b0 on a0's floorplan, side by side; a detailed or ECO route starts only while no other is in its first three passes, and a0's detailed route goes before b0's), the hand-off views of each, then `signoff run` on each (`signoff/vlsu.toml`, `signoff/vlsu_b0.toml`; every check, both modes, every corner) beside the project's own checks on each final layout, and for b0 the floorplan comparison with a0; ends with passed and failed steps and both verdicts |
 
 `REV=b0` builds revision b0: make applies the patches of `eco/b0` to a copy
 of the sources in `build/src_b0`, and b0's floorplan is copied from a0's
@@ -208,59 +161,25 @@ copied into the repository.
 
 ## Open items
 
-- Release 1.0 needs one `make signoff` from a clean checkout that gives
-  SIGNOFF PASS for both revisions; none has. The last whole runs: ab-04
-  (36eafbc) signed off a0 and failed b0 on `routing`; ab-05 (82a10c2) on a
-  machine 2.2 to 2.5 times slower failed a0's `rtl` inside the run and was
-  stopped in b0's fix stage (runs/ab-05-two-revisions.rst); ab-06 (54665f9,
-  the current RTL) was stopped after 3 h 15 min in a0's detailed route
-  (runs/ab-06-two-revisions.rst).
-- a0's detailed route of the current RTL did not converge in ab-06: 33,855
-  violations after pass 0, 1,545 after pass 4, 282 after pass 16 and 1,712
-  after pass 17, where a0's routes of the earlier RTL reached 0 after pass
-  16 (ab-04). No per-pass report was written, so where they lie is not
-  known. a0's flow keeps the rules of its signed-off layouts (its global
-  placement does not hold the line buffer's channels half usable, its tree
-  keeps the old macro tap rule and no far-leaf rule, its ECO repair reads
-  the SDC before the parasitics and frees the delay cells before its slew
-  repair); they were kept so that that layout would rebuild unchanged,
-  which the RTL change ends anyway. b0's forms of these rules are the first
-  candidates for a0.
-- b0 at 54665f9 is not signed off: in ab-06 its `electrical` check failed on
-  one net, `wire13557` (an HB1xp67 delay cell that the ECO repair's slew
-  repair placed on a 52 um wire) to `_107523_/C`, 334.5 ps of slew at SS
-  (limit 320 ps); `clocks` (49.8 ps at TT) and `slack` (setup +10.0 ps,
-  hold +3.9 ps) passed. f4724e4 frees the delay cells only after that
-  repair, for b0; run b0-08 built b0 so from ab-06's routed database and
-  passed `electrical` and every other layout and timing check that was run,
-  but `goals` was judged only across two partial runs (the bench left out
-  of one) and `frozen`, `rebuilt` and the floorplan comparison with a0 were
-  not run, since a0 has no final database at the current RTL.
-- In ab-05 a0's `rtl` check failed on a layout whose synthesis and routes
-  repeated those of ab-01, ab-02 and ab-04, where it passed: two registers
-  of the RTL, `u_issue.register_count[0]` and `u_issue.line_address[0]`,
-  found no partner in the netlist (synthesis removed or merged both), and
-  251 register bits of the two L1D request ports did not match, with six
-  undecided. Run alone on the same database after the run, the check
-  passed (7 of 7 items, 336 s), and again with every core busy beside
-  runs b0-06 and b0-07 (361 s). Its logs show that inside the run it left
-  its comparison of the RTL as written after about 45 minutes and went on
-  with the RTL read optimised and ABC at 100 conflicts instead of 3,000.
-  From 6cdf8b4 the configuration sets `patience = 3`, every tool's time-out
-  three times its default; no whole run has yet reached a0's sign-off with
-  it (runs/ab-05-two-revisions.rst, runs/b0-06-channels.rst).
+- a0's and b0's `rtl` checks passed inside run ab-07 (a0's with
+  `patience = 3`, 1,348 s), but sign-off notes that it is not a full proof:
+  2 of about 32,540 compare points of each revision
+  (`u_request0.u_port.g_entry[0].value[0]` and `g_entry[1].value[0]`) rest
+  on 20,000 random cycles. In ab-05, on a machine 2.2 to 2.5 times slower,
+  a0's `rtl` check failed inside the run and passed alone on the same
+  database (runs/ab-05-two-revisions.rst).
 - b0's detailed route in ab-05 spent about 70 minutes in passes on one
   worker at a time and left 11 violations, every one from pass 5 on in the
   line buffer's two channels (run b0-06). With b0's channels kept at most
-  half usable in global placement (6f1a503) it routed to 0 in 9 passes
-  (b0-07) and, in ab-06, in 8 passes and 34 minutes; the band south of the
-  line buffer is then 3 points fuller (57%, b0-07).
+  half usable in global placement (6f1a503, both revisions from 1e5c90d)
+  it routed to 0 in 9 passes (b0-07) and, in ab-06 and ab-07, in 8 passes;
+  the band south of the line buffer is then 3 points fuller (57%, b0-07).
 - The fix stage's strips answer violations between a net and a supply
   shape; a route that leaves violations of another kind (ab-02's b0: a V4
   cut spacing and an M5 short) gets only its nets routed again, which did
   not move ab-04's (runs/b0-04-eco.rst, runs/ab-04-two-revisions.rst).
-- The design is about 35% above the planned 50,000 cells (67,366 at
-  synthesis). The flops (9,866) are the cause, and REGS_PER_PASS does not
+- The design is about 34% above the planned 50,000 cells (66,826 at
+  synthesis in ab-07). The flops (9,866) are the cause, and REGS_PER_PASS does not
   move size (runs/a0-01). The tree stage adds about 5,300 hold buffers
   (5,283 in a0-13; a0-10: 3,997), and a0-13's ECO 331 more
   (runs/a0-11-clock-skew.rst, runs/a0-13-signoff.rst).
