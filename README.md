@@ -39,11 +39,8 @@ all five, and in ab-07 a0 routed to 0 violations in 8 passes (28 minutes),
 with setup WNS +30.8 ps at SS. b0's layout in ab-07 is identical to that of
 run b0-08.
 
-<img src="runs/b0_08_route.png" width="480" alt="routed layout of revision b0">
-
-Routed layout of revision b0, run b0-08 (commit f4724e4, from the routed
-database of run ab-06), drawn as a0's above; run ab-07 drew the same
-picture from the same layout.
+b0's picture is runs/b0_08_route.png (run b0-08, commit f4724e4); run ab-07
+drew the same picture from the same layout.
 
 ## Targets and results
 
