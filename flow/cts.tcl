@@ -185,10 +185,10 @@ if {$step eq "tree"} {
   detailed_placement
 
   # FAR LEAVES
-  # With LEAF_SPLIT_UM set (b0), a leaf buffer of the tree that is more than
-  # that far (Manhattan, um) from one of its sinks is moved or split. The
-  # builder's sink clusters are at most 40 um across, and every clustered
-  # leaf of b0's tree lies within 54 um of its sinks; but the tree of a
+  # With LEAF_SPLIT_UM set (both revisions), a leaf buffer of the tree that
+  # is more than that far (Manhattan, um) from one of its sinks is moved or
+  # split. The builder's sink clusters are at most 40 um across, and every
+  # clustered leaf of b0's tree lies within 54 um of its sinks; but the tree of a
   # clock gate whose registers lie on both sides of a macro can put a leaf
   # over the macro, which legalisation then moves to the macro's corner: in
   # run b0-07 one leaf of u_return0's data gate, at the south-west corner of
@@ -200,7 +200,7 @@ if {$step eq "tree"} {
   # and a second buffer of its size, on the same input net, drives the
   # other from its centre. The builder's dummy loads (buffers with no
   # output net) count as sinks. Up to three passes, until no leaf is over
-  # the limit. Both revisions set it (Makefile, LEAF_SPLIT_UM).
+  # the limit.
   proc leaf_centre {sinks} {
     set sx 0.0
     set sy 0.0

@@ -98,7 +98,9 @@ With the channels held half usable, a0's global route came out at setup
 WNS +25.3 ps at SS (ab-06: +8.8 ps), and its detailed route reached 0
 violations after 8 passes in 28 minutes, where ab-06's had not after 18
 passes in over two hours. The tree step's far-leaf rule changed five
-leaves in its first pass and found none over 60 um in its second. The flow's
+leaves in its first pass and found none over 60 um in its second. The
+taps step's fourth and last pass, whose moves that step does not measure,
+moved 4 of a0's 8 macro taps (b0's: 3 of 8; ``6_2_1_taps.log``). The flow's
 final report: setup WNS +30.8 ps at SS, hold WNS +4.9 ps at FF.
 
 Sign-off's figures::

@@ -27,20 +27,13 @@ is written as patches in `eco/b0` and is built on a0's frozen floorplan.
 Earlier sign-offs were of the RTL before 54665f9: a0 in runs a0-13 and
 ab-01, ab-02 and ab-04 (the same layout each time), b0 in run b0-05.
 
-With the RTL of 54665f9, a0's detailed route did not converge in run ab-06
-(282 violations after pass 16, 1,712 after pass 17, each late pass on one
-worker). a0 had kept the layout rules of its earlier signed-off layout,
-where b0 had gained five from its own runs: line buffer channels at most
-half usable in global placement (b0-06, b0-07), far leaves moved or split
-in the tree step, a 10 ps macro tap margin, the kit's delay cells freed only
-after the ECO's slew repair (ab-06, b0-08), and the extracted parasitics
-read before the constraints in the ECO. From 1e5c90d both revisions use
-all five, and in ab-07 a0 routed to 0 violations in 8 passes (28 minutes),
-with setup WNS +30.8 ps at SS. b0's layout in ab-07 is identical to that of
-run b0-08.
-
-b0's picture is runs/b0_08_route.png (run b0-08, commit f4724e4); run ab-07
-drew the same picture from the same layout.
+Both revisions are built with the same five layout rules, set once in the
+Makefile (LAYOUT RULES OF BOTH REVISIONS): line buffer channels at most half
+usable in global placement, far leaves moved or split in the tree step, a
+10 ps macro tap margin, the kit's delay cells freed only after the ECO's
+slew repair, and the extracted parasitics read before the constraints in
+the ECO. b0's layout picture is runs/b0_08_route.png (run b0-08, commit
+f4724e4), of the same layout as b0's in run ab-07.
 
 ## Targets and results
 
@@ -202,7 +195,8 @@ copied into the repository.
   passes on this machine; `flow/route_gate.sh` starts a route only when no
   other is (runs/route-allocator.rst). jemalloc cut the peak by 3.4 GB and
   saved no time over a whole route.
-- a0's tree keeps the old macro tap rule, which left bank 1's low half at
-  340 ps at SS on the route's parasitics; b0's uses the 10 ps margin
-  (runs/b0-02-macro-taps.rst). The last pass of tap moves is not measured in
-  either.
+- The taps step's last pass of macro tap moves (pass 4) is not measured
+  inside the step: in ab-07 it moved 4 of a0's 8 taps and 3 of b0's
+  (runs/ab-07-two-revisions.rst; the step, runs/b0-02-macro-taps.rst).
+  `check_clock.tcl` measures the finished tree (insertion 318.5 ps in a0,
+  314.2 ps in b0, within the 350 ps limit).
